@@ -12,6 +12,7 @@
     "rtl/tile/eng_total.sv",
     "rtl/tile/sch_tile.sv",
     "rtl/top/arr_rx.sv",
+    "rtl/top/cand_merge.sv",
     "rtl/top/cfg.sv",
     "rtl/top/clk_mux.sv",
     "rtl/top/mbist.sv",
@@ -19,6 +20,7 @@
     "rtl/top/reset_pipe.sv",
     "rtl/top/selector.sv",
     "rtl/top/slot_seq.sv",
+    "rtl/top/trunk_drop.sv",
     "rtl/top/voq_ctr.sv",
     "rtl/top/wbus.sv",
     "rtl/top/weight_sum.sv",

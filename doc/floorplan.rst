@@ -188,6 +188,20 @@ These counts hold when each pair's candidate bits are ORed in its channel and
 each column's result joins the trunk bus at its junction.
 An OR of all eight tiles in one place draws every tile's 209 candidate wires
 to that place along the channels, which the channels cannot carry.
+The RTL therefore builds the bus from seven ``cand_merge`` instances, one for
+each pair (``u_cand_pair0`` to ``u_cand_pair3``) and one at each junction
+(``u_cand_west``, ``u_cand_middle`` and ``u_cand_east``), and synthesis keeps
+each of them as a module of its own, so that placement sees one merge a
+channel and one a junction.
+
+A broadcast bit has the same problem in reverse when one register drives all
+eight tiles, since the flow's buffering then groups the sinks of two columns
+and runs the bit along a channel.
+Trunk register B is therefore built three times in ``wbus``, as
+``u_drop_west``, ``u_drop_middle`` and ``u_drop_east``, and each copy drives
+only the tiles of its pair column, so no broadcast bit needs a horizontal run
+outside the trunk.
+The east copy also feeds the selector.
 
 Pins
 ----

@@ -52,7 +52,12 @@ Units
      - packet decode, registers, response queue
    * - ``wbus``
      - top
-     - trunk registers of the weight bus, seed bus and grant history bus
+     - trunk registers of the weight bus, seed bus and grant history bus,
+       with register B in one ``trunk_drop`` copy for each pair column
+   * - ``cand_merge``
+     - top
+     - OR of two candidate buses, one for each tile pair and one at each
+       column's junction with the trunk
    * - ``slot_seq``
      - top
      - slot counter, grant strobe timing, engine start strobes
@@ -102,7 +107,8 @@ cycle 0.
    * - u + 2
      - trunk register A in ``wbus``
    * - u + 3
-     - trunk register B in ``wbus``, at every tile's ``wb_*`` pins
+     - trunk register B, the ``trunk_drop`` copy of the tile's pair column,
+       at the tile's ``wb_*`` pins (the east copy also feeds the selector)
    * - u + 4
      - tile input register; selector row register
 

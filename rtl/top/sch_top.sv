@@ -55,9 +55,9 @@ module sch_top (
   logic         ctr_wb_valid;
   logic [4:0]   ctr_wb_row;
   logic [319:0] ctr_wb_weight;
-  logic         wb_valid;
-  logic [4:0]   wb_row;
-  logic [319:0] wb_weight;
+  logic [2:0]         wb_valid;
+  logic [2:0][4:0]    wb_row;
+  logic [2:0][319:0]  wb_weight;
 
   // slot timing
   logic         strobe_next;
@@ -67,8 +67,8 @@ module sch_top (
   // seed and grant history
   logic         sel_seed_valid;
   logic [63:0]  sel_seed_data;
-  logic         seed_valid;
-  logic [63:0]  seed_data;
+  logic [2:0]         seed_valid;
+  logic [2:0][63:0]   seed_data;
   logic         sel_hist_valid;
   logic [191:0] sel_hist_data;
   logic         hist_valid;
@@ -77,6 +77,10 @@ module sch_top (
   // candidate bus
   logic [7:0]   tile_cand_valid;
   logic [207:0] tile_cand_data [8];
+  logic [3:0]   pair_cand_valid;
+  logic [207:0] pair_cand_data [4];
+  logic [1:0]   column_cand_valid;
+  logic [207:0] column_cand_data [2];
   logic         cand_valid;
   logic [207:0] cand_data;
 
@@ -206,15 +210,72 @@ module sch_top (
     .eng_start   (slot_eng_start)
   );
 
-  // candidate bus, ORed because a tile drives zeros outside its beats
-  always_comb begin
-    cand_valid = 1'b0;
-    cand_data = 208'd0;
-    for (int k = 0; k < 8; k++) begin
-      cand_valid = cand_valid | tile_cand_valid[k];
-      cand_data = cand_data | tile_cand_data[k];
-    end
-  end
+  // candidate bus
+  // The tiles drive zeros outside their beats, so the bus is an OR. It is
+  // built as the floorplan runs, one merge for each pair in its channel and
+  // then one at each column's junction with the trunk, from west to east.
+  cand_merge u_cand_pair0 (
+    .first_valid  (tile_cand_valid[0]),
+    .first_data   (tile_cand_data[0]),
+    .second_valid (tile_cand_valid[1]),
+    .second_data  (tile_cand_data[1]),
+    .merged_valid (pair_cand_valid[0]),
+    .merged_data  (pair_cand_data[0])
+  );
+
+  cand_merge u_cand_pair1 (
+    .first_valid  (tile_cand_valid[2]),
+    .first_data   (tile_cand_data[2]),
+    .second_valid (tile_cand_valid[3]),
+    .second_data  (tile_cand_data[3]),
+    .merged_valid (pair_cand_valid[1]),
+    .merged_data  (pair_cand_data[1])
+  );
+
+  cand_merge u_cand_pair2 (
+    .first_valid  (tile_cand_valid[4]),
+    .first_data   (tile_cand_data[4]),
+    .second_valid (tile_cand_valid[5]),
+    .second_data  (tile_cand_data[5]),
+    .merged_valid (pair_cand_valid[2]),
+    .merged_data  (pair_cand_data[2])
+  );
+
+  cand_merge u_cand_pair3 (
+    .first_valid  (tile_cand_valid[6]),
+    .first_data   (tile_cand_data[6]),
+    .second_valid (tile_cand_valid[7]),
+    .second_data  (tile_cand_data[7]),
+    .merged_valid (pair_cand_valid[3]),
+    .merged_data  (pair_cand_data[3])
+  );
+
+  cand_merge u_cand_west (
+    .first_valid  (pair_cand_valid[0]),
+    .first_data   (pair_cand_data[0]),
+    .second_valid (pair_cand_valid[3]),
+    .second_data  (pair_cand_data[3]),
+    .merged_valid (column_cand_valid[0]),
+    .merged_data  (column_cand_data[0])
+  );
+
+  cand_merge u_cand_middle (
+    .first_valid  (column_cand_valid[0]),
+    .first_data   (column_cand_data[0]),
+    .second_valid (pair_cand_valid[1]),
+    .second_data  (pair_cand_data[1]),
+    .merged_valid (column_cand_valid[1]),
+    .merged_data  (column_cand_data[1])
+  );
+
+  cand_merge u_cand_east (
+    .first_valid  (column_cand_valid[1]),
+    .first_data   (column_cand_data[1]),
+    .second_valid (pair_cand_valid[2]),
+    .second_data  (pair_cand_data[2]),
+    .merged_valid (cand_valid),
+    .merged_data  (cand_data)
+  );
 
   selector u_selector (
     .clk         (clk_core),
@@ -222,9 +283,9 @@ module sch_top (
     .scan_en     (scan_en),
     .cand_valid  (cand_valid),
     .cand_data   (cand_data),
-    .wb_valid    (wb_valid),
-    .wb_row      (wb_row),
-    .wb_weight   (wb_weight),
+    .wb_valid    (wb_valid[2]),
+    .wb_row      (wb_row[2]),
+    .wb_weight   (wb_weight[2]),
     .strobe_next (strobe_next),
     .resp_valid  (resp_valid),
     .resp_data   (resp_data),
@@ -245,12 +306,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[0]),
+    .wb_row     (wb_row[0]),
+    .wb_weight  (wb_weight[0]),
     .eng_start  (eng_start[0]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[0]),
+    .seed_data  (seed_data[0]),
     .cand_valid (tile_cand_valid[0]),
     .cand_data  (tile_cand_data[0])
   );
@@ -261,12 +322,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[0]),
+    .wb_row     (wb_row[0]),
+    .wb_weight  (wb_weight[0]),
     .eng_start  (eng_start[1]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[0]),
+    .seed_data  (seed_data[0]),
     .cand_valid (tile_cand_valid[1]),
     .cand_data  (tile_cand_data[1])
   );
@@ -277,12 +338,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[1]),
+    .wb_row     (wb_row[1]),
+    .wb_weight  (wb_weight[1]),
     .eng_start  (eng_start[2]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[1]),
+    .seed_data  (seed_data[1]),
     .cand_valid (tile_cand_valid[2]),
     .cand_data  (tile_cand_data[2])
   );
@@ -293,12 +354,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[1]),
+    .wb_row     (wb_row[1]),
+    .wb_weight  (wb_weight[1]),
     .eng_start  (eng_start[3]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[1]),
+    .seed_data  (seed_data[1]),
     .cand_valid (tile_cand_valid[3]),
     .cand_data  (tile_cand_data[3])
   );
@@ -309,12 +370,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:16]),
     .scan_out   (scan_out[19:16]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[2]),
+    .wb_row     (wb_row[2]),
+    .wb_weight  (wb_weight[2]),
     .eng_start  (eng_start[4]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[2]),
+    .seed_data  (seed_data[2]),
     .cand_valid (tile_cand_valid[4]),
     .cand_data  (tile_cand_data[4])
   );
@@ -325,12 +386,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:20]),
     .scan_out   (scan_out[23:20]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[2]),
+    .wb_row     (wb_row[2]),
+    .wb_weight  (wb_weight[2]),
     .eng_start  (eng_start[5]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[2]),
+    .seed_data  (seed_data[2]),
     .cand_valid (tile_cand_valid[5]),
     .cand_data  (tile_cand_data[5])
   );
@@ -341,12 +402,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[27:24]),
     .scan_out   (scan_out[27:24]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[0]),
+    .wb_row     (wb_row[0]),
+    .wb_weight  (wb_weight[0]),
     .eng_start  (eng_start[6]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[0]),
+    .seed_data  (seed_data[0]),
     .cand_valid (tile_cand_valid[6]),
     .cand_data  (tile_cand_data[6])
   );
@@ -357,12 +418,12 @@ module sch_top (
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:28]),
     .scan_out   (scan_out[31:28]),
-    .wb_valid   (wb_valid),
-    .wb_row     (wb_row),
-    .wb_weight  (wb_weight),
+    .wb_valid   (wb_valid[0]),
+    .wb_row     (wb_row[0]),
+    .wb_weight  (wb_weight[0]),
     .eng_start  (eng_start[7]),
-    .seed_valid (seed_valid),
-    .seed_data  (seed_data),
+    .seed_valid (seed_valid[0]),
+    .seed_data  (seed_data[0]),
     .cand_valid (tile_cand_valid[7]),
     .cand_data  (tile_cand_data[7])
   );
