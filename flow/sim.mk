@@ -16,3 +16,62 @@ sim-bist:
 # tile's placed database unless NETLIST names a placed or final netlist.
 sim-scan:
 	python3 tests/scan/run.py $(SIM_NETLISTS)
+
+# Final databases of both levels. The tile's can be that of the flow variant
+# eco (FINAL_TILE_DB=build/sch_tile/results/asap7/sch_tile/eco/6_final.odb).
+FINAL_TOP_DB ?= build/sch_top/results/asap7/sch_top/base/6_final.odb
+FINAL_TILE_DB ?= build/sch_tile/results/asap7/sch_tile/base/6_final.odb
+SIM_FINAL = build/sim_final
+MEASURE = build/measure
+SIM_CPUS ?=
+SIM_TASKSET = $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
+SIM_FINAL_BOTH = --netlist $(FINAL_TOP_DB) --tile-netlist $(FINAL_TILE_DB)
+SIM_FINAL_RUNS = fourstate bist scan_top scan_tile
+
+.PHONY: sim-final sim-final-databases $(SIM_FINAL_RUNS:%=sim-final-%) measure-final
+
+# A run records its exit status and verdict lines and never stops make, so
+# that every run is made before sim-final judges them all.
+define sim_final_run
+	@mkdir -p $(SIM_FINAL)/work/$(1)
+	@rm -f $(SIM_FINAL)/$(1).log $(SIM_FINAL)/$(1).verdict
+	$(SIM_TASKSET) python3 $(2) --work $(SIM_FINAL)/work/$(1) > $(SIM_FINAL)/$(1).log 2>&1; \
+		echo "$(1): exit $$?" > $(SIM_FINAL)/$(1).verdict
+	@grep -E '^(FOURSTATE|BIST|SCAN) (PASS|FAIL)' $(SIM_FINAL)/$(1).log | sed 's/^/$(1): /' \
+		>> $(SIM_FINAL)/$(1).verdict; cat $(SIM_FINAL)/$(1).verdict
+endef
+
+sim-final: $(SIM_FINAL_RUNS:%=sim-final-%)
+	@cat $(SIM_FINAL_RUNS:%=$(SIM_FINAL)/%.verdict) > $(SIM_FINAL)/verdicts.txt
+	@passed=$$(grep -c '^[a-z_]*: exit 0$$' $(SIM_FINAL)/verdicts.txt); \
+		echo "sim-final: $$passed of $(words $(SIM_FINAL_RUNS)) runs passed on $(FINAL_TOP_DB) and $(FINAL_TILE_DB)" \
+		| tee -a $(SIM_FINAL)/verdicts.txt; \
+		test "$$passed" -eq $(words $(SIM_FINAL_RUNS))
+
+sim-final-databases:
+	@mkdir -p $(SIM_FINAL)
+	@rm -f $(SIM_FINAL)/*.verdict $(SIM_FINAL)/verdicts.txt
+	@for database in $(FINAL_TOP_DB) $(FINAL_TILE_DB); do \
+		if [ ! -f $$database ]; then \
+			echo "sim-final: missing database $$database" | tee $(SIM_FINAL)/verdicts.txt; exit 1; \
+		fi; \
+	done
+
+sim-final-fourstate: sim-final-databases
+	$(call sim_final_run,fourstate,tests/fourstate/run.py $(SIM_FINAL_BOTH))
+
+sim-final-bist: sim-final-databases
+	$(call sim_final_run,bist,tests/bist/run.py $(SIM_FINAL_BOTH))
+
+# The top's run shifts through its 36 scan ports, which are the four chains
+# of every tile and the top's own four, and the tile's run through its four.
+sim-final-scan_top: sim-final-databases
+	$(call sim_final_run,scan_top,tests/scan/run.py $(SIM_FINAL_BOTH))
+
+sim-final-scan_tile: sim-final-databases
+	$(call sim_final_run,scan_tile,tests/scan/run.py --netlist $(FINAL_TILE_DB))
+
+# layout measurements, one table a design in build/measure
+measure-final:
+	MEASURE_DB=$(FINAL_TILE_DB) MEASURE_DIR=$(MEASURE) $(SIM_TASKSET) openroad -no_init -no_splash -exit flow/measure.tcl
+	MEASURE_DB=$(FINAL_TOP_DB) MEASURE_DIR=$(MEASURE) $(SIM_TASKSET) openroad -no_init -no_splash -exit flow/measure.tcl

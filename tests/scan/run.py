@@ -2,6 +2,7 @@ import argparse
 import math
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "fourstate"))
@@ -15,15 +16,39 @@ RESULTS = {"tile": TILE_RESULTS, "top": TOP_RESULTS}
 STAGES = ["6_final.v", "6_final.odb", "5_route.odb", "4_cts.odb", "3_place.v", "3_place.odb", "3_3_place_gp.odb"]
 CHAINS = {"sch_tile": 4, "sch_top": 36}
 TILES = 8
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 
 
-def count_cells(netlist, pattern):
-    return len(re.findall(rf"^\s*{pattern}\s+\S+\s*\(", Path(netlist).read_text(), re.M))
+def cell_counts(netlist, top, leaves=()):
+    # Cells are counted through the hierarchy, so that a module instantiated
+    # twice counts twice. Escaped names lose their backslash.
+    modules = {}
+    text = Path(netlist).read_text()
+    for match in re.finditer(rf"^\s*module\s+({IDENTIFIER})(.*?)^\s*endmodule", text, re.M | re.S):
+        name, body = match.groups()
+        masters = re.findall(rf"^\s*({IDENTIFIER})\s+{IDENTIFIER}\s*\(", body, re.M)
+        modules[name.lstrip("\\")] = Counter(master.lstrip("\\") for master in masters)
+    if top not in modules:
+        raise SimulationError(f"{netlist} holds no module {top}")
+
+    def expand(name, path):
+        if name in path:
+            raise SimulationError(f"{netlist} instantiates {name} inside itself")
+        counts = Counter()
+        for master, count in modules[name].items():
+            if master in modules and master not in leaves:
+                for cell, inner in expand(master, path + (name,)).items():
+                    counts[cell] += count * inner
+            else:
+                counts[master] += count
+        return counts
+
+    return expand(top, ())
 
 
-def flop_counts(netlist):
-    scan = count_cells(netlist, r"SDF[HL]x\w+")
-    plain = count_cells(netlist, r"(?:DFF|DHL|DLL)\w*_ASAP7_75t_\w+")
+def flop_counts(counts):
+    scan = sum(count for cell, count in counts.items() if re.fullmatch(r"SDF[HL]x\w+", cell))
+    plain = sum(count for cell, count in counts.items() if re.fullmatch(r"(?:DFF|DHL|DLL)\w*_ASAP7_75t_\w+", cell))
     return scan, plain
 
 
@@ -58,16 +83,17 @@ def main():
         if level is None:
             raise SimulationError(f"{netlist} holds neither sch_top nor sch_tile")
         netlists = [netlist]
-        scan, plain = flop_counts(netlist)
+        counts = cell_counts(netlist, level, leaves={"sch_tile"})
+        scan, plain = flop_counts(counts)
         defines = []
         if level == "sch_top":
             tile = netlist_source(resolve(args.tile_netlist), "sch_tile", work)
             if "sch_tile" not in modules_of(tile):
                 raise SimulationError(f"{tile} holds no sch_tile")
-            tiles = count_cells(netlist, "sch_tile")
+            tiles = counts["sch_tile"]
             if tiles != TILES:
                 raise SimulationError(f"{netlist} places {tiles} tiles, not {TILES}")
-            tile_scan, tile_plain = flop_counts(tile)
+            tile_scan, tile_plain = flop_counts(cell_counts(tile, "sch_tile"))
             scan += tiles * tile_scan
             plain += tiles * tile_plain
             netlists.append(tile)
