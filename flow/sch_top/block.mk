@@ -11,7 +11,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sch_top/base
 TOP_RUN = $(TOP_ORFS) run
 
-.PHONY: top-synth top-floorplan top-ir top-picture top-place top-grt top-clean
+.PHONY: top-synth top-floorplan top-ir top-picture top-place top-grt top-cts top-route top-final top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -37,6 +37,16 @@ top-place: top-floorplan
 top-grt: top-place
 	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/trial_route.tcl RUN_LOG_NAME_STEM=trial_route
 	grep -q '^trial_route: done' $(TOP_LOGS)/trial_route.log
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+# The routing stages run on the tile's final views and GDS.
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports

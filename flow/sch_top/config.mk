@@ -66,10 +66,27 @@ export GPL_TIMING_DRIVEN = 1
 # which spans the outline, and did not converge; the trial global route judges
 # congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 
 # clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# global route
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+
+# detailed route
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# final
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
+export SKIP_REPORT_METRICS = 1
+TILE_GDS ?= $(TOP_ROOT)/build/sch_tile/results/asap7/sch_tile/eco/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+# The counter macros have no layout in the kit.
+export GDS_ALLOW_EMPTY = fakeregfile.*

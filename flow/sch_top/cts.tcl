@@ -1,5 +1,42 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# counter macros onto the register tree
+# Each macro clock pin joins the leaf net of the nearest register whose
+# clock comes straight from a tree buffer, so the macro is clocked with the
+# logic around it.
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend leaves [list $x $y [$clock getNet]]
+}
+if {[llength $leaves] == 0} {
+    error "cts: no register hangs on a tree buffer"
+}
+foreach entry $::ram_clock_pins {
+    lassign $entry name pin net
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $pin]
+    lassign [$inst getLocation] ram_x ram_y
+    set best ""
+    set best_distance ""
+    foreach leaf $leaves {
+        lassign $leaf x y leaf_net
+        set distance [expr {abs($x - $ram_x) + abs($y - $ram_y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "cts: $name/$pin from $net to [$best getName]"
+}
+
 # port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
