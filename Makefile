@@ -36,7 +36,8 @@ TILE_DONT_USE = $(DONT_USE) *_ASAP7_75t_R
 TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE_CONFIG) \
 	WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RTL = $(wildcard rtl/tile/* rtl/common/*) $(VERILOG_FILES)
-TILE_LIBRARY = $(wildcard flow/lib/*.tcl) flow/sch_tile/setup.tcl
+# Reports and views have keys of their own and are kept out of the stages'.
+TILE_LIBRARY = $(filter-out flow/lib/report.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl)) flow/sch_tile/setup.tcl
 
 .PHONY: tile tile-synth tile-floorplan tile-lef tile-gpl tile-place tile-views tile-check tile-cts \
 	tile-grt tile-route tile-final tile-gds tile-eco tile-gpl-path tile-check-run test-check-floorplan
@@ -141,10 +142,12 @@ $(TILE_WORK)/reports/floorplan_check.log: $(TILE_RESULTS)/3_3_place_gp.odb $(TIL
 # The views follow the final database once it exists, with its extracted
 # parasitics. Before that, the LEF comes from the floorplan, where the
 # outline, pins and supply pins are fixed, and the Liberty views from the
-# placed database.
+# database after the clock tree, or the placed one, whose ideal clock gives
+# the top no insertion delay to balance against.
 TILE_FINAL = $(wildcard $(TILE_RESULTS)/6_final.odb)
+TILE_TREE = $(wildcard $(TILE_RESULTS)/4_cts.odb)
 TILE_LEF_DB = $(if $(TILE_FINAL),6_final.odb,2_floorplan.odb)
-TILE_LIB_DB = $(if $(TILE_FINAL),6_final.odb,3_place.odb)
+TILE_LIB_DB = $(if $(TILE_FINAL),6_final.odb,$(if $(TILE_TREE),4_cts.odb,3_place.odb))
 TILE_VIEW_SPEF = $(if $(TILE_FINAL),VIEW_SPEF=$(TILE_RESULTS)/6_final.spef)
 
 $(TILE_VIEWS)/sch_tile.lef: $(TILE_RESULTS)/$(TILE_LEF_DB) $(TILE_KEYS)/views.key
@@ -173,19 +176,25 @@ TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
 # The register's name holds a dollar sign, which this make and the flow's
 # both expand once.
 TILE_ECO_REGISTERS = in_stage4$$$$_SDFF_PN0_
+# Three of the six delay buffers at the register tree's root go. With
+# extracted parasitics, taking out two, three or five of them moved setup
+# from -210.9 ps to -158.6, -133.0 and -128.6 ps and hold from -10.1 ps to
+# -32.2, -55.0 and -100.7 ps, so three is where hold starts to cost more
+# than setup gains.
+TILE_ECO_BYPASS = delaybuf_22_clk delaybuf_23_clk delaybuf_24_clk
 
 .PHONY: tile-eco-route tile-eco-final
 tile-eco-route: $(TILE_ECO_RESULTS)/5_route.odb
 tile-eco-final: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds
 
 $(TILE_KEYS)/eco.key: FORCE
-	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE) $(TILE_ECO_REGISTERS))
+	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE) $(TILE_ECO_REGISTERS) $(TILE_ECO_BYPASS))
 
 $(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_KEYS)/eco.key
 	@mkdir -p $(@D)
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_DB=../base/5_route.odb ECO_SDC=../base/5_route.sdc ECO_OUT=$@ \
-		ECO_EARLY_REGISTERS='$(TILE_ECO_REGISTERS)'
+		ECO_EARLY_REGISTERS='$(TILE_ECO_REGISTERS)' ECO_BYPASS_BUFFERS='$(TILE_ECO_BYPASS)'
 
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
@@ -205,3 +214,26 @@ test-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.odb
 
 -include flow/sch_top/block.mk
 -include flow/sim.mk
+-include flow/flat_timing.mk
+
+# sign-off
+# Both levels are built to GDS first. The tile's views follow its final
+# database, which make sees only in a run that starts after it exists, so
+# each step is a make run of its own. Every level gets its verdict even when
+# the other's build or sign-off fails, and the top is also judged on its
+# clock-tree database, which stands until its routing passes.
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff signoff-tile signoff-top signoff-top-early
+signoff:
+	$(MAKE) tile-gds
+	$(MAKE) tile-views
+	$(MAKE) -k top-final signoff-tile signoff-top-early signoff-top
+
+signoff-tile signoff-top: signoff-%:
+	@mkdir -p build/signoff
+	signoff run signoff/sch_$*.toml -j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sch_$*.log
+
+signoff-top-early: top-cts
+	@mkdir -p build/signoff
+	signoff run signoff/sch_top.toml --early $(TOP_RESULTS)/4_cts.odb --out build/signoff/sch_top_early \
+		-j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sch_top_early.log

@@ -41,11 +41,38 @@ if {$routed} {
   global_route -start_incremental
 }
 
+# register tree delay
+# The tree builder balanced the free registers against the clock gates'
+# branches with a chain of delay buffers at the register tree's root, which
+# clocked many of them over 100 ps after the gated registers they feed.
+# Each buffer named in ECO_BYPASS_BUFFERS is taken out, its loads joined to
+# its input.
+set moved_clocks {}
+if {[info exists ::env(ECO_BYPASS_BUFFERS)]} {
+  foreach name $::env(ECO_BYPASS_BUFFERS) {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      error "ECO: no buffer $name"
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    set output_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        $iterm disconnect
+        $iterm connect $input_net
+      }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    lappend moved_clocks $input_net
+    utl::info FLW 912 "ECO: $name bypassed onto [$input_net getName]."
+  }
+}
+
 # useful skew
 # Each register named in ECO_EARLY_REGISTERS is clocked from the input of
 # its leaf buffer, one level up the tree, which launches its paths earlier.
 # Hold repair below covers the short paths that this shortens.
-set moved_clocks {}
 if {[info exists ::env(ECO_EARLY_REGISTERS)]} {
   foreach name $::env(ECO_EARLY_REGISTERS) {
     set register [$block findInst $name]
@@ -111,6 +138,16 @@ if {$routed} {
   }
   foreach net $moved_clocks {
     dict set changed [$net getName] $net
+  }
+
+  # The first routed ECO stopped after the router's first pass on a port
+  # net whose old wire it kept (checkConnectivity break, cand_data[174]), so
+  # every port net is routed again too.
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
   }
   dict for {name net} $changed {
     set wire [$net getWire]

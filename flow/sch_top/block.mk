@@ -50,3 +50,9 @@ top-final: top-route
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+
+# netlist of the clock-tree database, for flat timing before the top is routed
+.PHONY: top-cts-netlist
+top-cts-netlist: top-cts
+	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/netlist.tcl RUN_LOG_NAME_STEM=cts_netlist
+	grep -q '^netlist: done' $(TOP_LOGS)/cts_netlist.log

@@ -43,6 +43,9 @@ read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
 # setup and hold repair
-repair_timing_helper
+# Hold repair after the tree met about 4,600 endpoints, mostly arrival inputs
+# and scan paths between far branches, and reached the stock limit of 20%
+# new buffers (RSZ-0060) at -107 ps.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
