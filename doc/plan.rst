@@ -310,3 +310,32 @@ o sits at bits 14o+13 to 14o; the top 12 bits of macro 9 are unused and written
 with zeros.
 The kit's behavioural model ORs new data into a word, so the wrapper comes with
 its own model of the macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 458e5fb, which built the candidate bus from one
+merge for each pair and junction and trunk register B from one copy for each
+pair column.
+The first full pass of both levels to GDS ran on that RTL, and the misses
+that it left are given in the run records.
+The outlines that follow are measured from the layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um2)
+     - Basis
+   * - ``sch_tile``
+     - 185.922 x 53.19
+     - 9,889.19
+     - 58.3% utilisation of the core with the scan netlist at the floorplan
+   * - ``sch_top``
+     - 610.2 x 305.1, north-east quarter notched
+     - 139,629.02
+     - the floorplan document's width sum on this tile
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.

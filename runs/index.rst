@@ -127,6 +127,51 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top trial global route
+   * - tile final, base layout, sign-off run
+     - GDS
+     - -210.9
+     - -125,700
+     - -10.1
+     - 0
+     - 0
+     - 6,319 (47,798 cells, 66.6%, 8.9% SLVT)
+     - sch_tile final database and routed ECO
+   * - top clock tree, hold repair at 40%
+     - clock tree
+     - -19.8
+     - 
+     - +15.0
+     - 
+     - 
+     - 13,128 hold buffers
+     - sch_top clock tree and routing
+   * - top trial global route after the trunk restructure
+     - global route
+     - -3,849
+     - 
+     - -10.4
+     - 207,348 gcells
+     - 
+     - 
+     - sch_top clock tree and routing
+   * - top routing
+     - pin access, DRT-0073
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sch_top clock tree and routing
+   * - flat timing, top clock-tree netlist without parasitics
+     - 
+     - -204.4
+     - -933,816
+     - -59.7
+     - 
+     - 
+     - 
+     - sch_top flat timing
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

@@ -102,10 +102,20 @@ end-of-line keep-outs and shorts:
 
 The second pass took 28 minutes and left 10,411, still led by M2's
 end-of-line keep-outs (2,535) and M3's spacing (1,956).
-The router was in its third pass when this record was written.
-For the next route, a global-route capacity adjustment above the stock
-0.25 on M2 and M3 would move wire to M4 and M5, where the global route
-left M5 at 26% usage; it has not been tried.
+A higher global-route capacity adjustment on M2 and M3 was meant to move
+wire to M4 and M5, where the global route had left M5 at 26% usage.
+It was tried from the tree's database with 0.45 on M2, 0.35 on M3 and the
+stock 0.25 above, set in a PRE_GLOBAL_ROUTE_TCL hook, while the stock
+global route's database was routed again in detail on 8 threads.
+M2 then offered 170,865 tracks against the 184,277 that the stock route had
+used, and the router did not remove the overflow: after three rounds of 30
+extra iterations, in which it took the non-default rule off clock nets
+(GRT-0273), it was stopped after 40 minutes.
+Horizontal demand on M2, M4 and M6 is 67% of their stock capacity, so M2
+cannot give up a third of its tracks; the hook is kept out of the flow.
+The stock route was taken on, and repeated the first run exactly, with
+35,227 violations after the first pass, 10,411 after the second and 8,787
+after the third.
 
 Results
 -------

@@ -1,0 +1,111 @@
+sch_tile final database and routed ECO
+======================================
+
+The tile's detailed route converged on 8 threads in 87 minutes, from 35,227
+violations after the first pass to none after the eighth, and antenna repair
+found nothing to do:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8787.
+   [INFO DRT-0199]   Number of violations = 480.
+   [INFO DRT-0199]   Number of violations = 49.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 9.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+Final timing
+------------
+
+On the extracted parasitics of both corners the final database missed setup
+by far more than the global route had estimated:
+
+.. code-block:: text
+
+   setup_slow_wns_ps -210.9
+   setup_slow_tns_ps -125675.7
+   setup_slow_failing_endpoints 1404
+   hold_fast_wns_ps -10.1
+
+Every one of the worst paths starts at ``in_stage4``, and the cause is the
+clock, not the logic.
+The tree builder treats the clock gates as macro sinks and balanced the free
+registers against them with six BUFx24 delay buffers at the register tree's
+root (``delaybuf_19_clk`` to ``delaybuf_24_clk``), and the gated branches
+came out shorter than it had allowed for.
+``in_stage4`` is launched at 420.6 ps and its endpoint behind the candidate
+clock gate is captured at 284.9 ps:
+
+.. code-block:: text
+
+     1    3.2   11.7   25.7  231.4 ^ clkbuf_regs_0_clk/Y (BUFx24_ASAP7_75t_L)
+    22   17.8   27.6  109.7  419.2 ^ clkbuf_leaf_2_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                28.1    1.4  420.6 ^ in_stage4$_SDFF_PN0_/CLK (SDFHx1_ASAP7_75t_L)
+   ...
+    23   18.1   22.3   43.0 1283.3 ^ clkbuf_leaf_16_u_candidate.candidate_clk/Y (BUFx24_ASAP7_75t_L)
+                22.9    1.7 1284.9 ^ u_candidate.candidate_pair[118]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                            -210.9   slack (VIOLATED)
+
+The clock latency over all registers spans 115.6 to 433.2 ps over both corners.
+
+Bypassing delay buffers
+-----------------------
+
+The final database was timed with some of the root chain's buffers taken
+out, their loads joined to their inputs, on the same extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers taken out
+     - Setup WNS at SS
+     - Setup TNS
+     - Hold WNS (worst corner)
+     - Hold TNS
+   * - none
+     - -210.9 ps
+     - -125.7 ns
+     - -10.1 ps
+     - -0.04 ns
+   * - two
+     - -158.6 ps
+     - -59.9 ns
+     - -32.2 ps
+     - -3.4 ns
+   * - three
+     - -133.0 ps
+     - -31.9 ns
+     - -55.0 ps
+     - -13.0 ns
+   * - five
+     - -128.6 ps
+     - -27.0 ns
+     - -100.7 ps
+     - -49.8 ns
+
+Beyond three, setup gains little while hold loses fast, since the gated
+registers themselves spread from 285 to 403 ps.
+The routed ECO stage (``make tile-eco-route``) takes out three
+(``delaybuf_22_clk`` to ``delaybuf_24_clk``), clocks ``in_stage4`` from the
+input of its leaf buffer, and repairs on the extracted parasitics.
+
+Sign-off run
+------------
+
+``make signoff-tile`` on the base layout, recorded in ``runs/signoff.csv``,
+passed 23 checks and failed three, all listed as pending:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 273 pins over; worst place6608/A 0.5674 ns (at most 0.32)
+   FAIL  slack        27 of 30 items passed
+           fail setup/func/SS: -0.21089 ns (at least 0), in_stage4$_SDFF_PN0_/QN to u_candidate.candidate_pair[118]$_DFF_P_/D; 1404 of 10428 endpoints miss, by 125.7 ns in all
+           fail hold/func/FF: -0.010066 ns (at least 0), row[3].u_argmax.result_valid$_DFF_P_/QN to row[0].u_argmax.stage1_pair[5]$_DFF_P_/SI; 45 of 10428 endpoints miss
+   FAIL  clocks       8 of 10 items passed
+           fail slew/func/TT: 127.17 ps (at most 60), u_seed_buffer.collected_held_weight[180]$_DFF_P_/CLK; 9 of 5200 pins over
+
+Equivalence, LVS, DRC on the sampled windows, routing, IR, power, gate-level
+simulation, bench, coverage and mutants passed; the kit has no antenna rules
+for the command to judge.

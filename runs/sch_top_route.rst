@@ -1,0 +1,112 @@
+sch_top clock tree and routing
+==============================
+
+The anchored placement (record: sch_top trunk structure and placement) was
+taken through the clock tree, routing and the final stage on 4 threads,
+against the tile's views from its clock tree database (insertion 186.2 to
+265.0 ps at SS).
+
+Clock tree
+----------
+
+The counter macros' 20 clock pins left the clock net for the tree and were
+joined to the nearest register leaf after it, for example
+``u_voq_ctr.u_ram9.u_macro/wclk from clk_core to clknet_leaf_88_clk_core_regs``.
+The tree builder put the tiles and the 46 clock gates on one macro tree of
+54 sinks and the 3,845 free registers on a register tree, and balanced the
+two with 60 delay buffers.
+The register tree is ten BUFx24 levels deep under a root chain of seven
+delay buffers, so register latency at SS spans 394.2 to 909.2 ps:
+
+.. code-block:: text
+
+      98.2  205.4 ^ u_clk_mux.u_select/Y (AO22x2_ASAP7_75t_R)
+      49.2  254.6 ^ delaybuf_53_clk/Y (BUFx24_ASAP7_75t_L)
+   ...
+      26.1  408.6 ^ delaybuf_59_clk/Y (BUFx24_ASAP7_75t_L)
+   ...
+      79.6 1782.6 ^ clkbuf_leaf_34_clk_core_regs/Y (BUFx24_ASAP7_75t_L)
+       0.8 1783.3 ^ u_voq_ctr.writeback_data[138]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+
+Setup after the tree was nearly met (-19.8 ps, at ``u_tile7/scan_in[0]``),
+but 4,604 endpoints missed hold, by up to 181.9 ps, most of them arrival
+inputs, whose budget counts from the mean register arrival, and scan paths
+between far branches.
+Hold repair stopped at the stock limit of new buffers in its first run:
+
+.. code-block:: text
+
+       final |       1 |    9969 |            0 |    +0.8% | -106.698 | -13713.465 | u_mbist.fail_macro[1]$_SDFFE_PP0P_/SI
+   [ERROR RSZ-0060] Max buffer count reached.
+
+With the limit raised to 40% of the design's cells it met hold with its
+15 ps margin:
+
+.. code-block:: text
+
+       final |       1 |   13128 |            0 |    +1.1% |  15.001 |   0.000 | u_voq_ctr.arrival_entry[0][20]$_DFF_P_/SI
+   [INFO RSZ-0032] Inserted 13128 hold buffers.
+
+The 13,128 hold buffers are the cost of the tree's 515 ps spread.
+A shallower register tree, built without the macro tree's balancing and
+with the tiles' insertion met by a single delay at the root, is the next
+step for the top's clock and was not tried.
+
+Routing
+-------
+
+Global routing stopped in pin access, before any net was routed:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_tile0/cand_data[0] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile1/cand_data[0] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile6/cand_data[0] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile7/cand_data[0] (sch_tile).
+
+The router groups instances by master, orientation and track offset and
+names one of each group, so the message says that the groups of the four
+west column tiles find no access at all, while those of u_tile2 to u_tile5
+do.
+The tile's pins are 24 nm wide on M5, on the M5 track, with the abstract's
+obstruction 48 nm to each side and above, so only planar access on M5 out
+of the tile edge is left.
+The following probes ran pin access alone on the clock-tree database, each
+in about half a minute:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change before pin access
+     - West column
+   * - none
+     - fails
+   * - top M6 to M9 shapes and vias near u_tile0 removed
+     - fails
+   * - standard cells near u_tile0 unplaced
+     - fails
+   * - u_tile0 moved by -96, -48, +48 or +96 nm
+     - fails
+   * - west column moved by +144 nm, onto the middle columns' track offsets
+     - fails
+   * - west column moved by -2,736 nm
+     - fails
+   * - u_tile0 and u_tile2 swapped
+     - u_tile0 fails in the middle column, u_tile2 passes in the west
+
+The tiles share one master and none has a halo, a non-default rule on its
+nets or a different placement status, and the nets of ``cand_data[0]`` have
+the same form at every tile, one OR2 input of the pair's merge.
+The cause is not found.
+The trial global route on the placed database, which skips pin access,
+finished in 31.7 minutes with 207,348 gcells of overflow, 115,331 of them on
+M3, against 1,339,347 before the trunk restructure; its estimated worst
+setup slack is -3,849 ps from the detours.
+
+The top therefore has no routed, final or GDS database.
+Its sign-off run judges only the early checks on the clock-tree database
+(``make signoff-top-early``), which passed 5 of 5, SDC 21 of 21 items, with
+43,335 timed endpoints.
+The detailed route of the top, its fill and its GDS were not run, and its
+scan shift, four-state and BIST simulations were not run on a final
+netlist.

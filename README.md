@@ -15,15 +15,18 @@ them).
 ## Status
 
 The design is not signed off.
-Both levels are built at full size from the complete RTL and placed on the
-designed floorplan; neither has been routed to GDS or given a full
-`signoff run` yet.
-The bench, coverage and mutants checks pass on the RTL, and the early
-sign-off of both levels passes.
+The RTL is frozen at commit 458e5fb; after it an RTL change needs a reason
+from a report, a review or a failing test.
+The tile has been taken to GDS and through a full `signoff run`, which fails
+on setup, hold, clock slew and data slew.
+The top has been placed and given its clock tree, but its routing stops in
+pin access (DRT-0073 on the west column's tiles), so it has no GDS and its
+sign-off run covers only the early checks on the clock-tree database.
+Flat timing has been run on the top's clock-tree netlist with the tile's
+final netlist and SPEF.
 What is open is listed in `signoff/pending` and in the table below.
-The figures come from the RTL of commit 55579ed, the last one that changed
-it, and from the flow scripts as landed with this README; each names its
-record in `runs/`.
+The layout figures come from the flow scripts as landed with this README,
+on the RTL of commit 458e5fb; each names its record in `runs/`.
 
 ## Targets and results
 
@@ -39,8 +42,13 @@ record in `runs/`.
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top trial global route | no overflow | 1,339,347 gcells overflowed (open) | record: sch_top trial global route |
-| Timing closed in both modes, routed | sign-off slack | not reached | |
+| Top trial global route | no overflow | 207,348 gcells overflowed (open) | record: sch_top clock tree and routing |
+| Tile timing, routed and extracted | sign-off slack | setup -210.9 ps at SS, hold -10.1 ps at FF (open) | record: sch_tile final database and routed ECO |
+| Tile clock and data slew | 60 ps clock, 320 ps data | 127.17 ps clock at TT, 567.4 ps data at SS (open) | record: sch_tile final database and routed ECO |
+| Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.6% with the final netlist | plan, RTL freeze |
+| Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
+| Top routing and GDS | routed, no DRC | stops in pin access, DRT-0073 (open) | record: sch_top clock tree and routing |
+| Flat timing, both modes | sign-off slack | setup -204.4 ps at SS, hold -59.7 ps at FF, top without parasitics (open) | record: sch_top flat timing |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
@@ -77,7 +85,11 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make tile-place`, `make tile-cts`, `make tile-views` | tile through placement, clock tree, abstract views in `build/sch_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
+| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing and final stage |
 | `make top-ir` | grid-only IR analysis of the top |
+| `make signoff` | both levels to GDS, then `signoff run` on the tile, the top's early checks and the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
+| `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
+| `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
 | `bash tests/run_bench.sh` | the bench's twelve runs in Verilator |
 | `python3 model/cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
