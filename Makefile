@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES = 6
+NUM_CORES = 10
 export TMPDIR = /tmp
 
 SHELL = /bin/bash
@@ -201,6 +201,11 @@ $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+
+# picture of the routed tile, for the run records
+.PHONY: tile-picture
+tile-picture: $(TILE_RESULTS)/6_final.gds
+	TILE_GDS=$(TILE_RESULTS)/6_final.gds TILE_PNG=$(TILE_WORK)/final.png klayout -zz -r flow/sch_tile/picture.py
 
 tile-gpl-path:
 	@echo $(TILE_RESULTS)/3_3_place_gp.odb

@@ -1,5 +1,13 @@
-sch_tile final database and routed ECO
-======================================
+sch_tile final database
+=======================
+
+The tile was taken to its final database twice: first with the stock clock
+tree, then with the tree's root chain shortened and the step register
+clocked early.
+Both runs started from the same placement.
+
+First final database
+--------------------
 
 The tile's detailed route converged on 8 threads in 87 minutes, from 35,227
 violations after the first pass to none after the eighth, and antenna repair
@@ -15,8 +23,8 @@ found nothing to do:
    [INFO DRT-0199]   Number of violations = 0.
    [INFO ANT-0002] Found 0 net violations.
 
-Final timing
-------------
+Final timing of the first database
+----------------------------------
 
 On the extracted parasitics of both corners the final database missed setup
 by far more than the global route had estimated:
@@ -89,9 +97,11 @@ registers themselves spread from 285 to 403 ps.
 The routed ECO stage (``make tile-eco-route``) takes out three
 (``delaybuf_22_clk`` to ``delaybuf_24_clk``), clocks ``in_stage4`` from the
 input of its leaf buffer, and repairs on the extracted parasitics.
+It did not complete, so the change was moved into the clock tree stage
+(section Second final database).
 
-Sign-off run
-------------
+Sign-off run of the first database
+----------------------------------
 
 ``make signoff-tile`` on the base layout, recorded in ``runs/signoff.csv``,
 passed 23 checks and failed three, all listed as pending:
@@ -109,3 +119,119 @@ passed 23 checks and failed three, all listed as pending:
 Equivalence, LVS, DRC on the sampled windows, routing, IR, power, gate-level
 simulation, bench, coverage and mutants passed; the kit has no antenna rules
 for the command to judge.
+
+Second final database
+---------------------
+
+Two changes went into the clock tree stage (``flow/sch_tile/cts.tcl``),
+ahead of timing repair, and repair before routing aims 20% below the slew
+and capacitance limits.
+The three delay buffers nearest the register tree's root are taken out, as
+in the bypass table above, and ``in_stage4`` is clocked two tree levels
+above its leaf.
+The second change followed from the first global route with only the
+bypass, where 1,231 of the 1,253 failing endpoints started at ``in_stage4``,
+which gates the whole resolution network through a buffer tree of its own:
+
+.. code-block:: text
+
+   grt_starts: 1253 endpoints
+   grt_starts: 1231 in_stage4$_SDFF_PN0_/QN
+   grt_starts: 10 u_row_buffer.slot[2].index[0]$_DFF_P_/QN
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Hold buffers after the tree
+     - Setup WNS at global route
+     - Setup TNS at global route
+     - Failing endpoints at global route
+   * - bypass of three delay buffers
+     - 3,528
+     - -149.3 ps
+     - -66.4 ns
+     - 1,253
+   * - bypass and early ``in_stage4``
+     - 3,476
+     - -99.8 ps
+     - -5.6 ns
+     - 345
+
+The detailed route converged on 10 threads in 74.5 minutes, beside other
+runs, from 35,747 violations after the first pass to none after the
+ninth.
+On the extracted parasitics the final database reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First final database
+     - Second final database
+   * - cells
+     - 47,798
+     - 47,323
+   * - utilisation of the core
+     - 66.6%
+     - 66.3%
+   * - SLVT share of cells
+     - 8.9%
+     - 7.8%
+   * - setup WNS at SS
+     - -210.9 ps
+     - -147.6 ps
+   * - setup TNS at SS
+     - -125.7 ns
+     - -40.7 ns
+   * - failing setup endpoints
+     - 1,404
+     - 1,102
+   * - hold WNS at FF
+     - -10.1 ps
+     - -8.1 ps
+   * - failing hold endpoints
+     - 45
+     - 26
+
+The worst paths now start at the row buffer's slot index and at
+``in_stage4``, and run through high-fanout nets whose buffers the global
+route repair left weak for the routed wires:
+
+.. code-block:: text
+
+   -147.6  18 u_row_buffer.slot[1].index[0]$_DFF_P_/QN row[1].u_argmax.stage1_present_weight[5]$_SDFF_PN0_/D
+   -124.7  24 in_stage4$_SDFF_PN0_/QN u_state.held_weight[131]$_SDFF_PN0_/D
+
+Sign-off run of the second database
+-----------------------------------
+
+``make signoff-tile`` passed 23 checks; slack, clocks and electrical are
+open, and record failed until ``runs/signoff.csv`` was written again from a
+run with ``--record``:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 62 pins over; worst _46715_/A1 0.5024 ns (at most 0.32)
+   OPEN  slack        27 of 30 items passed
+           fail setup/func/SS: -0.14764 ns (at least 0), u_row_buffer.slot[1].index[0]$_DFF_P_/QN to row[1].u_argmax.stage1_present_weight[5]$_SDFF_PN0_/D; 1102 of 10428 endpoints miss, by 40.71 ns in all
+           fail hold/func/FF: -0.008135 ns (at least 0), u_seed_buffer.collected_held_weight[156]$_DFF_P_/QN to u_row_buffer.slot[0].valid$_DFF_P_/SI; 26 of 10428 endpoints miss
+   OPEN  clocks       5 of 10 items passed
+           fail port_skew/func/SS/clk: 0.079681 ns (at most 0.05), in_seed_data[17]$_DFF_P_/CLK at 0.262, mean 0.3417; 194 of 601 port registers over
+           fail slew/func/TT: 92.727 ps (at most 60), in_stage4$_SDFF_PN0_/CLK; 5 of 5200 pins over
+
+Data slew fell from 273 pins over the limit to 62.
+Two clock items are new and come from the changes: the early ``in_stage4``
+hangs on a root net and sees its slow edge, and the free registers, the
+port registers among them, now arrive up to 80 ps ahead of the mean over
+all registers at SS.
+The layout picture is ``runs/sch_tile_final.png`` (``make tile-picture``).
+
+Not run
+-------
+
+No ECO was run on the second database.
+The remaining setup misses need the row buffer's index fan-out and the
+``in_stage4`` fan-out rebuffered for the routed wires, or the step register
+duplicated in the RTL; neither was tried.

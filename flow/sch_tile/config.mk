@@ -68,6 +68,16 @@ export POST_GLOBAL_PLACE_TCL = flow/sch_tile/place.tcl
 export POST_RESIZE_TCL = flow/sch_tile/place_repair.tcl
 
 # clock tree
+# The builder puts the clock gates on the macro tree and delays the free
+# registers to meet them with a chain of six delay buffers at the register
+# tree's root, which clocked them about 130 ps after the gated registers
+# they feed. Taking two, three or five of them out of the routed tile moved
+# setup from -210.9 ps to -158.6, -133.0 and -128.6 ps and hold from -10.1 ps
+# to -32.2, -55.0 and -100.7 ps, so three are taken out after the tree is
+# built, ahead of repair.
+export TILE_CLOCK_BYPASS = 3
+export TILE_EARLY_REGISTERS = in_stage4*
+export TILE_EARLY_LEVELS = 2
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sch_tile/cts.tcl
 # The hold margin covers the difference between the tile alone and the
@@ -76,6 +86,11 @@ export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
 # global route
+# Routed wires come out longer than the global route's estimate, and the
+# first final database had 273 pins over the slow corner's 320 ps slew
+# limit, so repair before routing aims 20% below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # detailed route
