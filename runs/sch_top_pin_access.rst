@@ -1,0 +1,104 @@
+sch_top pin access on the tiles
+===============================
+
+The top's routing stopped in pin access, before global routing, with one
+error for each of four tile groups (record: sch_top clock tree and
+routing).
+This record covers the probes that tie the failure to the M5 openings in
+the tile's abstract, and the abstract's new openings, which do not yet
+remove it.
+
+Probes on the clock-tree database
+---------------------------------
+
+Each probe ran ``pin_access`` alone on the top's clock-tree database, built
+against the tile's clock-tree views, in about half a minute on 4 threads.
+The router groups instances by master, orientation and track offsets and
+computes the access of each group on one member, which the error names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change before pin access
+     - Result
+   * - none
+     - ``u_tile0``, ``u_tile1``, ``u_tile6`` and ``u_tile7`` fail on ``cand_data[0]``
+   * - every standard cell removed
+     - the same four fail, 7 groups in all
+   * - every special wire and via removed as well
+     - the same four fail
+   * - every tile pin but ``cand_data[0]`` disconnected
+     - the same four fail
+   * - a new tile in place of ``u_tile0``
+     - the new tile fails
+   * - a new tile in place of ``u_tile2``
+     - passes, in the group of ``u_tile4``
+   * - a new tile in place of ``u_tile0``, moved by 48, 96 or 192 nm
+     - fails
+   * - the same, moved by 144 nm into the group of ``u_tile2`` and ``u_tile4``
+     - the group fails, named by the new tile
+   * - a new tile alone on the die at x = 27.024, 60.048, 100.032, 150.000 or 217.248 um
+     - fails
+
+The failure therefore follows neither the site, the cells nor the grid.
+A tile fails or passes by the member that its group is computed on, and a
+lone tile fails in the middle column as well as in the west one.
+
+Probes on the abstract
+----------------------
+
+The same database was written as DEF and read again with four versions of
+the tile's abstract from its floorplan, whose pins are those of the final tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 obstruction around the pins
+     - Result
+   * - an opening one pitch (48 nm) to each side and above each pin, as built
+     - ``u_tile0``, ``u_tile1`` and ``u_tile7`` fail
+   * - openings two pitches to each side and above
+     - every pin of every tile has access, 567 groups
+   * - openings two pitches to each side and one above
+     - every pin of every tile has access
+   * - no obstruction below 0.5 um from the pin edge
+     - every pin of every tile has access
+
+The opening of one pitch leaves the 24 nm pin 48 nm from the obstruction on
+each side.
+Why that passes for some groups and not for others was not found.
+
+Openings as wide as the routed tile allows
+------------------------------------------
+
+An opening of two pitches is true of the tile only where its own routing
+leaves that room.
+The abstract is now written with two pitches to each side of each pin and
+one above (``flow/lib/views.tcl``), and the routed tile's M5 wires and vias
+near the pin edge are read first.
+Where metal of another net lies in a side's outer pitch, that pitch is
+closed from one pitch below the metal upwards, or wholly when that leaves
+nothing, and metal of another net in the inner pitch stops the view:
+
+.. code-block:: text
+
+   views: 612 openings, 30 sides partly closed over metal of other nets, 1032 shapes along the pin edge
+
+With two pitches and a reach of two pitches, the first form of the check
+stopped on ``_02906_``, whose via lies 0.229 um from the edge in the
+opening of ``wb_weight[190]``, so the wider probe abstracts above are not
+true of the final tile.
+Read with the abstract as written now, pin access still fails, on the pin
+whose outer pitch to one side is closed wholly:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_tile0/cand_data[104] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile1/cand_data[104] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile7/cand_data[104] (sch_tile).
+   [ERROR DRT-0073] No access point for u_tile6/cand_data[104] (sch_tile).
+
+The fix that remains is in the tile: an M5 routing blockage of two pitches
+beside and one above each pin before its detailed route, so that every
+opening can be two pitches wide.
+It costs a new detailed route of the tile and was not run.
