@@ -173,15 +173,13 @@ tile-eco:
 # database of the flow variant eco, whose final stage and GDS are built as
 # the base variant's are.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
-# The register's name holds a dollar sign, which this make and the flow's
-# both expand once.
-TILE_ECO_REGISTERS = in_stage4$$$$_SDFF_PN0_
-# Three of the six delay buffers at the register tree's root go. With
-# extracted parasitics, taking out two, three or five of them moved setup
-# from -210.9 ps to -158.6, -133.0 and -128.6 ps and hold from -10.1 ps to
-# -32.2, -55.0 and -100.7 ps, so three is where hold starts to cost more
-# than setup gains.
-TILE_ECO_BYPASS = delaybuf_22_clk delaybuf_23_clk delaybuf_24_clk
+# The clock tree stage already takes three delay buffers out of the register
+# tree's root and clocks in_stage4 early, so the ECO moves no clock unless
+# these are given on make's command line. A register's name holds a dollar
+# sign, which this make and the flow's both expand once, so it is written
+# with four.
+TILE_ECO_REGISTERS ?=
+TILE_ECO_BYPASS ?=
 
 .PHONY: tile-eco-route tile-eco-final
 tile-eco-route: $(TILE_ECO_RESULTS)/5_route.odb

@@ -135,7 +135,7 @@ The record of each run is in this folder under the title given.
      - 0
      - 0
      - 6,319 (47,798 cells, 66.6%, 8.9% SLVT)
-     - sch_tile final database and routed ECO
+     - sch_tile final database
    * - top clock tree, hold repair at 40%
      - clock tree
      - -19.8
@@ -163,6 +163,51 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top clock tree and routing
+   * - tile global route, root chain shortened by three delay buffers
+     - global route
+     - -149.3
+     - -66,408
+     - 
+     - 
+     - 
+     - 1,253 failing endpoints
+     - sch_tile final database
+   * - tile second final, early step register, sign-off run
+     - GDS
+     - -147.6
+     - -40,713
+     - -8.1
+     - 0
+     - 0
+     - 6,288 (47,323 cells, 66.3%, 7.8% SLVT)
+     - sch_tile final database
+   * - top clock tree against the second final tile's views
+     - clock tree
+     - -26.0
+     - -124
+     - -111.6
+     - 
+     - 
+     - 431 hold buffers
+     - sch_top clock tree and routing
+   * - top trial global route, placement against the tile's clock-tree views
+     - global route
+     - -3,634
+     - -1,165,147
+     - -10.1
+     - 218,156 gcells
+     - 
+     - 
+     - sch_top clock tree and routing
+   * - top pin access probes, tile abstract openings
+     - pin access
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - sch_top pin access on the tiles
    * - flat timing, top clock-tree netlist without parasitics
      - 
      - -204.4

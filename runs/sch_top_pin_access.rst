@@ -89,7 +89,8 @@ stopped on ``_02906_``, whose via lies 0.229 um from the edge in the
 opening of ``wb_weight[190]``, so the wider probe abstracts above are not
 true of the final tile.
 Read with the abstract as written now, pin access still fails, on the pin
-whose outer pitch to one side is closed wholly:
+whose outer pitch to one side is closed wholly (nine of the 612 openings
+keep one pitch on one side):
 
 .. code-block:: text
 

@@ -104,9 +104,95 @@ M3, against 1,339,347 before the trunk restructure; its estimated worst
 setup slack is -3,849 ps from the detours.
 
 The top therefore has no routed, final or GDS database.
+The probes that followed are in the record sch_top pin access on the
+tiles.
 Its sign-off run judges only the early checks on the clock-tree database
 (``make signoff-top-early``), which passed 5 of 5, SDC 21 of 21 items, with
 43,335 timed endpoints.
 The detailed route of the top, its fill and its GDS were not run, and its
 scan shift, four-state and BIST simulations were not run on a final
 netlist.
+
+Build against the routed tile's views
+-------------------------------------
+
+The top was built again from synthesis to the clock tree on 4 threads,
+against the views of the second final tile (record: sch_tile final
+database), whose tree is shorter by the three delay buffers taken out at its
+root.
+The tree builder added 85 delay buffers for latency balancing, and repair
+after the tree left:
+
+.. code-block:: text
+
+       final |      26 |     172 |       20 |      0 |     4 |    +0.0% |  -25.960 |      -30.9 |      -45.0 |      3 | u_tile7/scan_in[0]
+       final |       1 |     431 |            0 |    +0.9% | -111.583 | -19424.572 | u_mbist.mismatch[3]$_SDFF_PN0_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 431 hold buffers.
+
+Unlike the first build, hold repair stopped after 431 buffers with
+-111.6 ps left, and did not reach its buffer limit.
+Grouped by start and end, the largest groups of hold misses at FF on
+placement parasitics are the arrival inputs and the counter macros' write
+data:
+
+.. code-block:: text
+
+   holdgroup: 141 arr_data[*] -> u_arr_rx.arrival_data[*]$_DFF_P_
+   holdgroup: 50 u_voq_ctr.writeback_data[*]$_SDFF_PP0_/QN -> wdata_in[*]
+   holdgroup: 35 u_selector.gnt_data[*]$_SDFF_PN0_/QN -> u_selector.row_weights[*]$_DFF_P_
+
+The register tree runs ten levels under a root chain of seven delay
+buffers, and its leaves spread over about 150 ps at FF, so ports and macro
+pins at the late leaves miss hold against budgets counted from the mean.
+The shallower register tree named above is still the next step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top clock tree
+     - Tile views
+     - Hold buffers
+     - Setup WNS at SS
+     - Hold WNS at FF
+   * - first build
+     - tile clock tree database
+     - 13,128
+     - -19.8 ps
+     - +15.0 ps
+   * - this build
+     - second final tile
+     - 431
+     - -26.0 ps
+     - -111.6 ps
+
+Pin access on this clock tree database, with the tile's new abstract, still
+stops on ``cand_data[104]`` of the four west column tiles (record: sch_top
+pin access on the tiles).
+
+Trial global route
+------------------
+
+The trial global route (``make top-grt``) of the placement that preceded
+this build, against the tile's clock-tree views, finished in 39.3 minutes:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1594801        768585           48.19%            11 /  2 / 36113
+   M3             2058197        811069           39.41%             2 / 17 / 120580
+   M4             1569925        723273           46.07%            10 /  2 / 13720
+   M5             1518959        402904           26.53%             2 /  8 / 25983
+   M6              967283        426778           44.12%             7 /  2 / 6236
+   M7              869844        113370           13.03%             2 /  8 / 15524
+   Total          8579009       3245979           37.84%            34 / 39 / 218156
+   worst slack max -3633.70
+
+The congestion picture (``runs/sch_top_congestion.png``) shows most of the
+overflowed gcells over the west tiles, at the foot of the west column where
+the arrival and counter nets come in, and in the trunk under the east
+column around the selector.
+The tiles close M1 to M6, so over a tile the top has only M7, which runs
+vertically: every horizontal top route must find room in the channels and
+the trunk.
+No congestion change was tried in this build.

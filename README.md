@@ -17,16 +17,21 @@ them).
 The design is not signed off.
 The RTL is frozen at commit 458e5fb; after it an RTL change needs a reason
 from a report, a review or a failing test.
-The tile has been taken to GDS and through a full `signoff run`, which fails
-on setup, hold, clock slew and data slew.
-The top has been placed and given its clock tree, but its routing stops in
-pin access (DRT-0073 on the west column's tiles), so it has no GDS and its
-sign-off run covers only the early checks on the clock-tree database.
+The tile has been taken to GDS twice and its second final database passes
+23 sign-off checks, with setup, hold, clock and data slew open
+(SIGNOFF OPEN).
+The top has been placed and given its clock tree against the routed
+tile's views, but its routing stops in pin access (DRT-0073 on one tile pin
+whose abstract opening the tile's own routing narrows), so it has no GDS
+and its sign-off run covers only the early checks on the clock-tree
+database.
 Flat timing has been run on the top's clock-tree netlist with the tile's
 final netlist and SPEF.
 What is open is listed in `signoff/pending` and in the table below.
 The layout figures come from the flow scripts as landed with this README,
 on the RTL of commit 458e5fb; each names its record in `runs/`.
+
+![sch_tile final layout](runs/sch_tile_final.png)
 
 ## Targets and results
 
@@ -37,17 +42,19 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
 | Channels between tiles | at most 12 um | 11.88 um pair channels, 4.32 um column gaps | floorplan document, Outline |
-| SLVT share | at most 35% of cells | tile 8.4% placed, 7.7% after the clock tree; top 12.7% placed | tile placement |
+| SLVT share | at most 35% of cells | tile 8.4% placed, 7.8% in the second final database; top 12.7% placed | tile placement; record: sch_tile final database |
 | Static IR at 1.25 times peak power, top share | 2.0% | 1.57% VDD, 1.48% VSS, grid-only with estimated currents | record: sch_top grid-only IR before placement |
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top trial global route | no overflow | 207,348 gcells overflowed (open) | record: sch_top clock tree and routing |
-| Tile timing, routed and extracted | sign-off slack | setup -210.9 ps at SS, hold -10.1 ps at FF (open) | record: sch_tile final database and routed ECO |
-| Tile clock and data slew | 60 ps clock, 320 ps data | 127.17 ps clock at TT, 567.4 ps data at SS (open) | record: sch_tile final database and routed ECO |
-| Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.6% with the final netlist | plan, RTL freeze |
+| Top trial global route | no overflow | 218,156 gcells overflowed (open) | record: sch_top clock tree and routing, trial global route |
+| Tile timing, routed and extracted | sign-off slack | setup -147.6 ps at SS, hold -8.1 ps at FF (open) | record: sch_tile final database, second |
+| Tile clock and data slew | 60 ps clock, 320 ps data | 92.7 ps clock at TT, 502.4 ps data at SS (open) | record: sch_tile final database, second |
+| Tile port register clock skew | 50 ps from the mean | 79.7 ps at SS (open) | record: sch_tile final database, second |
+| Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | stops in pin access, DRT-0073 (open) | record: sch_top clock tree and routing |
+| Top routing and GDS | routed, no DRC | stops in pin access, DRT-0073 on cand_data[104] (open) | record: sch_top pin access on the tiles |
+| Top timing after the clock tree | hold met | setup -26.0 ps at SS, hold -111.6 ps at FF, placement parasitics (open) | record: sch_top clock tree and routing |
 | Flat timing, both modes | sign-off slack | setup -204.4 ps at SS, hold -59.7 ps at FF, top without parasitics (open) | record: sch_top flat timing |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
