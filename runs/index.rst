@@ -217,6 +217,15 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top flat timing
+   * - flat timing, second final tile and the top's second clock tree
+     - 
+     - -147.6
+     - -272,991
+     - -69.9
+     - 
+     - 
+     - 
+     - sch_top flat timing
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

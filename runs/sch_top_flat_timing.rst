@@ -7,7 +7,7 @@ session per mode and corner.
 The top has no routed database yet, so the top's netlist was written from
 its clock-tree database (``make top-cts-netlist``) and timed without
 parasitics (``FLAT_TOP_SPEF=none``).
-The tile is the base layout, without the bypass ECO.
+The first run used the first final tile and the top's first clock tree.
 
 .. code-block:: text
 
@@ -19,7 +19,7 @@ The tile is the base layout, without the bypass ECO.
 
 The worst setup path at SS starts at ``u_tile0/in_stage4$_SDFF_PN0_``, the
 tile's own worst path, whose launch clock sits under the register tree's
-delay chain (record: sch_tile final database and routed ECO).
+delay chain (record: sch_tile final database).
 The tiles' misses repeat in all eight instances, which gives the 11,138
 endpoints.
 The worst hold path at FF runs from ``u_wbus.hist_data[69]$_DFF_P_`` to
@@ -32,3 +32,47 @@ which differ from those views, but the paths were not compared one by one.
 Without top parasitics the top's setup figures are optimistic and its hold
 figures pessimistic; the run is to be repeated with the top's SPEF once the
 top is routed.
+
+Second run
+----------
+
+The second run used the second final tile and the top's clock tree built
+against its views, again without top parasitics:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   slow         -147.6    -272991.1       -101.4     -11955.7             8192             375
+   func   fast          249.8          0.0        -69.9     -19870.4                0            1201
+   shift  slow         4275.5          0.0       -101.4     -13446.6                0             421
+   shift  fast         5565.8          0.0        -69.9     -20371.8                0            1246
+
+Setup at SS is the tile's own worst path,
+``u_row_buffer.slot[1].index[0]`` into ``row[1].u_argmax``, at the same
+-147.6 ps in every instance, as in the tile alone.
+The worst hold paths at both corners are the top's, from
+``u_wbus.hist_data[182]$_DFF_P_`` to ``u_selector.hist_data[132]$_SDFF_PN0_``,
+at -101.4 ps at SS and -69.9 ps at FF; the top's hold repair after its
+clock tree stopped at -111.6 ps on placement parasitics (record: sch_top
+clock tree and routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, func at SS
+     - Setup failing endpoints
+     - Hold WNS, func at FF
+     - Hold failing endpoints at FF
+   * - first
+     - -204.4 ps
+     - 11,138
+     - -59.7 ps
+     - 2,068
+   * - second
+     - -147.6 ps
+     - 8,192
+     - -69.9 ps
+     - 1,201
+
+The run is to be repeated with the top's SPEF once the top is routed.
