@@ -91,6 +91,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 |---|---|
 | `make tile-place`, `make tile-cts`, `make tile-views` | tile through placement, clock tree, abstract views in `build/sch_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
+| `make tile-picture` | picture of the routed tile from its GDS, `build/sch_tile/final.png` |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
 | `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing and final stage |
 | `make top-ir` | grid-only IR analysis of the top |
