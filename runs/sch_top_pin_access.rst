@@ -56,7 +56,7 @@ the tile's abstract from its floorplan, whose pins are those of the final tile:
    * - M5 obstruction around the pins
      - Result
    * - an opening one pitch (48 nm) to each side and above each pin, as built
-     - ``u_tile0``, ``u_tile1`` and ``u_tile7`` fail
+     - the four west column tiles fail, as on the database
    * - openings two pitches to each side and above
      - every pin of every tile has access, 567 groups
    * - openings two pitches to each side and one above
@@ -84,10 +84,11 @@ nothing, and metal of another net in the inner pitch stops the view:
 
    views: 612 openings, 30 sides partly closed over metal of other nets, 1032 shapes along the pin edge
 
-With two pitches and a reach of two pitches, the first form of the check
-stopped on ``_02906_``, whose via lies 0.229 um from the edge in the
-opening of ``wb_weight[190]``, so the wider probe abstracts above are not
-true of the final tile.
+With openings of two pitches to each side and above, the first form of the
+check stopped on ``_02906_``, whose M5 starts 0.240 um from the edge in the
+opening of ``wb_weight[190]``; with one pitch above, it stopped on a via of
+the same net 0.229 um from the edge, in that opening's outer pitch.
+The wider probe abstracts above are therefore not true of the final tile.
 Read with the abstract as written now, pin access still fails, on the pin
 whose outer pitch to one side is closed wholly (nine of the 612 openings
 keep one pitch on one side):
