@@ -100,7 +100,25 @@ keep one pitch on one side):
    [ERROR DRT-0073] No access point for u_tile7/cand_data[104] (sch_tile).
    [ERROR DRT-0073] No access point for u_tile6/cand_data[104] (sch_tile).
 
-The fix that remains is in the tile: an M5 routing blockage of two pitches
-beside and one above each pin before its detailed route, so that every
-opening can be two pitches wide.
-It costs a new detailed route of the tile and was not run.
+The fix that remains is in the tile: an M5 keep-out beside each pin before
+its detailed route, so that every opening can be two pitches wide.
+A trial detailed route of the second final tile's global route, on 12
+threads, with M5 obstructions from each pin's edge to two pitches out and
+one pitch above, did not converge and was stopped after the twelfth pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 37127.
+   [INFO DRT-0199]   Number of violations = 12055.
+   [INFO DRT-0199]   Number of violations = 2198.
+   [INFO DRT-0199]   Number of violations = 1339.
+   Viol/Layer          M3     M5
+   Metal Spacing        4     23
+   Short                0   1224
+   eolKeepOut           0     88
+
+The 1,224 M5 shorts, two for each of the 612 pins, are taken to be the
+pins' own M5 landing shapes, which are wider than the 24 nm pin and overlap
+obstructions that abut it; the shapes were not inspected.
+The next trial leaves a gap between each pin and its keep-out.
+The trial is not part of the flow.
