@@ -5,7 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scheduler import (PORTS, SLOT, COUNT_MAX, Faults, ModelError,
+from scheduler import (PORTS, SLOT, COUNT_MAX, BIST_HOLD_LAST, Faults, ModelError,
                        REG_CONTROL, REG_STATUS, REG_DROPS, STATUS_DONE, STATUS_BUSY, STATUS_ERROR)
 from stimulus import (Run, simulate, write_case, first_difference, grant_words, responses,
                       read_packet, write_packet, counter_packet, none_packet)
@@ -855,6 +855,29 @@ def restart(rng):
     run.arrive(rival, [(9, 1)])
     run.until(rival + 300)
 
+    # a heavy pair on every input
+    cycle = rival + 300
+    heavy = permutation(rng)
+    left = list(heavy)
+    while left:
+        row, output = min(left, key=lambda pair: (pair[0] - cycle - 4) % PORTS)
+        left.remove((row, output))
+        counts = [0] * 8
+        counts[output % 8] = 12000
+        cycle = write_soon(run, cycle, row, output // 8, counts, 0x40 | row)
+    rival_zero = run.zero
+    run.until(cycle + 200)
+    run.reset(3)
+
+    # A BIST started in cycle 0 holds the rows, so no row refresh rewrites the pair-weight table before
+    # its clearing pass. The first candidate after the hold holds a single cell and commits only if the
+    # reset left every entry at 0.
+    e4 = 2
+    run.packet(e4 - 2, write_packet(REG_CONTROL, 1, 0x60))
+    light = e4 + BIST_HOLD_LAST - 1
+    run.arrive(light, [(5, 9)])
+    run.until(light + 120)
+
     model, outputs = simulate(run)
     no_spacing_drops(model)
     found = local_responses(run, outputs, quiet_zero)
@@ -866,14 +889,14 @@ def restart(rng):
     expect_response(found, None, 0x14, STATUS_DONE, 2)
     expect_response(found, None, 0x20, STATUS_DONE, 0)
     expect_response(found, None, 0x21, STATUS_DONE, 1)
-    found = local_responses(run, outputs)
+    found = local_responses(run, outputs, rival_zero)
     expect_response(found, None, 0x30, STATUS_DONE, 0)
     expect_response(found, None, 0x32, STATUS_DONE, 0)
     expect_response(found, None, 0x33, STATUS_BUSY, 0)
     expect_response(found, None, 0x34, STATUS_DONE, 1)
     expect_response(found, None, 0x35, STATUS_DONE, 2)
     starts = len(model.trace.events.get("bist_started", []))
-    require(starts == 3, f"{starts} BIST starts")
+    require(starts == 4, f"{starts} BIST starts")
 
     before = local_grants(run, outputs, loaded)
     full = sum(1 for g, h in before.items() if g < 400 and h.count(None) <= 19)
@@ -887,11 +910,29 @@ def restart(rng):
     notes.append(f"{full} grant words of 13 grants or more before the one-cycle reset, "
                  f"only the {len(quiet)} quiet arrivals granted after it")
 
-    grants = local_grants(run, outputs)
-    require(granted(grants, 4, 1) and granted(grants, 4, 1)[0] < e3, "(4, 1) is not granted before the last BIST")
+    grants = {g: h for g, h in local_grants(run, outputs, rival_zero).items() if g < rival + 300}
+    require(granted(grants, 4, 1) and granted(grants, 4, 1)[0] < e3, f"(4, 1) is not granted before the BIST of {e3}")
     taken = granted(grants, 9, 1)
     require(taken and taken[0] > rival, "input 9 does not take output 1 after the BIST clears (4, 1)")
     notes.append(f"input 9 takes output 1 from the cleared (4, 1) in cycle {taken[0]}")
+
+    previous = model.cores[-2]
+    require(previous.match == [i for i, _ in sorted(heavy, key=lambda pair: pair[1])],
+            "the heavy pairs are not the committed match at the last reset")
+    require(all(previous.table), f"pair-weight table entries at the last reset: {previous.table}")
+    found = local_responses(run, outputs)
+    expect_response(found, 5, 0x60, STATUS_DONE, 0)
+    update = next(u for u in range(light + 3, light + 3 + PORTS) if u % PORTS == 5)
+    window = next(u for u in range(8, update, SLOT) if u + 60 <= update <= u + 63)
+    grants = local_grants(run, outputs)
+    first = granted(grants, 5, 9)
+    require(first and first[0] == window + 76, f"the single cell of (5, 9) is granted from cycle "
+            f"{first[0] if first else None}, not {window + 76}")
+    require(not any(i is not None for g, h in grants.items() if g < first[0] for i in h),
+            "a grant before the single cell")
+    notes.append(f"every table entry loaded at the last reset; the single cell of (5, 9) is granted from cycle "
+                 f"{first[0]}, the first commit of window {window}")
+    notes.append(sensitive(run, outputs, Faults(table_kept=True), "a pair-weight table kept through reset"))
     return run, outputs, notes
 
 

@@ -60,6 +60,7 @@ class Faults:
     stale_present: bool = False
     no_drop_rules: bool = False
     wrap: bool = False
+    table_kept: bool = False
     skip_checks: bool = False
 
 
@@ -661,6 +662,8 @@ class Scheduler:
         else:
             if self.in_reset and acting == 1:
                 self.core = Core(self.stored, self.faults, self.trace, self.stats)
+                if self.faults.table_kept and self.cores:
+                    self.core.table = list(self.cores[-1].table)
                 self.cores.append(self.core)
                 self.in_reset = False
             if self.core is not None:

@@ -58,7 +58,7 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Flat timing, both modes | sign-off slack | setup -147.6 ps at SS, hold -101.4 ps at SS and -69.9 ps at FF, top without parasitics (open) | record: sch_top flat timing, second run |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
 
 ## Documents
 
