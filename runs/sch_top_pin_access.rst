@@ -5,8 +5,8 @@ The top's routing stopped in pin access, before global routing, with one
 error for each of four tile groups (record: sch_top clock tree and
 routing).
 This record covers the probes that tie the failure to the M5 openings in
-the tile's abstract, and the abstract's new openings, which do not yet
-remove it.
+the tile's abstract, and the cause, which is the spacing that M5 asks of a
+wide obstruction.
 
 Probes on the clock-tree database
 ---------------------------------
@@ -122,3 +122,72 @@ pins' own M5 landing shapes, which are wider than the 24 nm pin and overlap
 obstructions that abut it; the shapes were not inspected.
 The next trial leaves a gap between each pin and its keep-out.
 The trial is not part of the flow.
+
+Pin clearance on the routed tile
+--------------------------------
+
+A stage on the routed tile (not part of the flow) put a 24 nm M5
+obstruction on the second track beside each pin whose side the abstract
+had closed down to the edge, took out the wires of the nets there and ran
+the detailed router again.
+One side was closed, by ``net7393`` beside ``cand_data[104]``:
+
+.. code-block:: text
+
+   [INFO FLW-0920] pin clearance: net7393 leaves the left side of cand_data[104].
+   [INFO FLW-0921] pin clearance: 1 obstructions, 1 nets routed again.
+
+The router stopped in its first pass on an untouched scan enable net
+(``[ERROR DRT-1231] Pin u_seed_buffer.seed_pair_weight\[239\]$_DFF_P_/SE
+does not have access point``), and ran through once that net's wire was
+taken out as well.
+It routed the whole tile again from its guides, with the same track
+assignment and the same first five passes as the base route
+(35,747, 10,589, 8,626, 704 and 75 violations), and reached zero
+violations in 79 minutes on 10 threads.
+The final database came out at -147.5 ps setup at SS and -8.1 ps hold at
+FF, against -147.6 and -8.1 ps before.
+Its abstract no longer closes the side of ``cand_data[104]``, but the new
+route had put a wire of ``cand_data[121]`` into the second pitch beside
+``cand_data[123]``, 53 nm above the edge, and pin access then failed
+there on the same four tiles.
+
+Cause
+-----
+
+On M5 a shape wider than 24 nm needs 72 nm of spacing, against 24 nm for a
+wire of minimum width:
+
+.. code-block:: text
+
+   SPACINGTABLE
+   PARALLELRUNLENGTH 0.0
+   WIDTH 0.0 0.024
+   WIDTH 0.025 0.072 ;
+
+The abstract closed a side with an obstruction one pitch (48 nm) wide,
+48 nm from the pin, so that every access to the pin broke that spacing.
+The same holds for an opening of one pitch, whose edge is 48 nm from the
+pin, while an opening of two pitches leaves 96 nm.
+Why an opening of one pitch passed for some tile groups was not found.
+
+The abstract is now written with an opening of two pitches to each side of
+every pin and one pitch above, and the M5 metal of other nets inside an
+opening is drawn into it as it lies, at the wire's width from its lowest
+point up (``flow/lib/views.tcl``):
+
+.. code-block:: text
+
+   views: 612 openings, 87 shapes of other nets in them, 1032 shapes along the pin edge
+
+Read with this abstract of the second final tile, the top's clock-tree
+database (written as DEF and read again) gives every pin of every tile an
+access point:
+
+.. code-block:: text
+
+   #macroValidPlanarAp    = 8720
+   #macroNoAp             = 0
+
+The tile itself is unchanged, so the pin clearance stage was left out of
+the flow, and the top was built again on the new abstract.

@@ -5,9 +5,10 @@ set block [ord::get_db_block]
 # Every routing layer of the block is closed over the whole die, so the top
 # routes only above it. The whole-layer obstruction that OpenROAD writes
 # also covers the pins, which the top's router then cannot reach, so the pin
-# layer keeps an opening up to two pitches to each side of each pin and one
-# pitch above it. With one pitch to each side, the top's pin access found no
-# access point on some tiles (DRT-0073).
+# layer keeps an opening two pitches to each side of each pin and one pitch
+# above it. An obstruction wider than 24 nm needs 72 nm of spacing on M5,
+# so the top's router finds no access point on a pin with one nearer than
+# that (DRT-0073), and an opening of one pitch is not enough.
 if {[info exists ::env(VIEW_LEF)]} {
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
@@ -39,7 +40,8 @@ if {[info exists ::env(VIEW_LEF)]} {
   }
 
   # pin layer metal of the routed layout along the pin edge
-  # Vias are taken at their full extent over all their layers.
+  # A via is taken at the pin layer's wire width around its centre.
+  set width [$pin_layer getWidth]
   set edge_shapes {}
   foreach net [$block getNets] {
     set wire [$net getWire]
@@ -51,57 +53,59 @@ if {[info exists ::env(VIEW_LEF)]} {
     while {[$paths getNextPath $path]} {
       while {[$paths getNextShape $path_shape]} {
         set shape [$path_shape cget -shape]
+        set low [$shape xMin]
+        set high [$shape xMax]
         if {[$shape isVia]} {
           set via [$shape getTechVia]
           if {$via eq "NULL"} {
             set via [$shape getVia]
           }
           if {[$via getTopLayer] ne $pin_layer && [$via getBottomLayer] ne $pin_layer} continue
+          set low [expr {($low + $high - $width) / 2}]
+          set high [expr {$low + $width}]
         } elseif {[$shape getTechLayer] ne $pin_layer} {
           continue
         }
         if {[$shape yMin] < $reach} {
-          lappend edge_shapes [list [$shape xMin] [$shape xMax] [$shape yMin] $net]
+          lappend edge_shapes [list $low $high [$shape yMin] $net]
         }
       }
     }
   }
 
   # openings
-  # Each side of an opening is two pitches wide. Where the layout has metal
-  # of another net in the outer pitch, that pitch is closed from one pitch
-  # below that metal upwards, or wholly if that leaves nothing. The inner
-  # pitch must be clear.
+  # Metal of another net in an opening's outer pitch is drawn into the
+  # abstract as it lies, from its lowest point up, so that the obstruction
+  # stays as narrow as the wire, except where it stands on that net's own
+  # pin. Metal of another net in the inner pitch stops the view.
+  proc on_own_pin {low high net pins} {
+    foreach pin $pins {
+      lassign $pin pin_low pin_high owner
+      if {$owner eq $net && $high > $pin_low && $low < $pin_high} {
+        return 1
+      }
+    }
+    return 0
+  }
   set openings {}
   set caps {}
   foreach pin $pins {
     lassign $pin pin_low pin_high owner
-    set left_floor $reach
-    set right_floor $reach
+    lappend openings [list [expr {$pin_low - 2 * $pitch}] [expr {$pin_high + 2 * $pitch}]]
     foreach shape $edge_shapes {
       lassign $shape shape_low shape_high shape_bottom net
       if {$net eq $owner} continue
       if {$shape_high > $pin_low - $pitch && $shape_low < $pin_high + $pitch} {
         error "views: [$net getName] has $::env(PIN_LAYER) metal at $shape_low $shape_bottom beside the pin of [$owner getName]"
       }
-      if {$shape_high > $pin_low - 2 * $pitch && $shape_low < $pin_low - $pitch} {
-        set left_floor [expr {min($left_floor, $shape_bottom - $pitch)}]
+      if {$shape_high > $pin_low - 2 * $pitch && $shape_low < $pin_high + 2 * $pitch
+          && ![on_own_pin $shape_low $shape_high $net $pins]} {
+        dict set caps [list $shape_low $shape_bottom $shape_high $reach] 1
       }
-      if {$shape_high > $pin_high + $pitch && $shape_low < $pin_high + 2 * $pitch} {
-        set right_floor [expr {min($right_floor, $shape_bottom - $pitch)}]
-      }
-    }
-    set low [expr {$pin_low - ($left_floor > 0 ? 2 : 1) * $pitch}]
-    set high [expr {$pin_high + ($right_floor > 0 ? 2 : 1) * $pitch}]
-    lappend openings [list $low $high]
-    if {$left_floor > 0 && $left_floor < $reach} {
-      lappend caps [list $low $left_floor [expr {$pin_low - $pitch}] $reach]
-    }
-    if {$right_floor > 0 && $right_floor < $reach} {
-      lappend caps [list [expr {$pin_high + $pitch}] $right_floor $high $reach]
     }
   }
-  puts "views: [llength $openings] openings, [llength $caps] sides partly closed over metal of other nets, [llength $edge_shapes] shapes along the pin edge"
+  set caps [dict keys $caps]
+  puts "views: [llength $openings] openings, [llength $caps] shapes of other nets in them, [llength $edge_shapes] shapes along the pin edge"
 
   set rects [list [list [$die xMin] $reach [$die xMax] [$die yMax]]]
   set from [$die xMin]
