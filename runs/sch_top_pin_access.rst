@@ -144,7 +144,7 @@ taken out as well.
 It routed the whole tile again from its guides, with the same track
 assignment and the same first five passes as the base route
 (35,747, 10,589, 8,626, 704 and 75 violations), and reached zero
-violations in 79 minutes on 10 threads.
+violations after 78 minutes on 10 threads.
 The final database came out at -147.5 ps setup at SS and -8.1 ps hold at
 FF, against -147.6 and -8.1 ps before.
 Its abstract no longer closes the side of ``cand_data[104]``, but the new

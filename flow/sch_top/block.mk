@@ -3,8 +3,8 @@
 TOP_WORK ?= build/sch_top
 TOP_CONFIG = flow/sch_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sch_top/base
-TOP_CPUS ?= 11-14
-TOP_THREADS ?= 4
+TOP_CPUS ?= 7-14
+TOP_THREADS ?= 8
 TOP_DONT_USE ?= $(DONT_USE)
 TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'

@@ -77,11 +77,22 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # global route
+# The tiles close M1 to M6, and the top's global route overflows over them
+# and in the trunk (record: sch_top clock tree and routing). Until the
+# floorplan answers that, the route is kept with its overflow, and repair
+# after it is skipped, since it would size and buffer for the detours of the
+# overflowed nets rather than for their detailed routes.
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # detailed route
+# For the same reason the detailed route stops after three passes, with
+# its violations left for sign-off to count, and antennas are not repaired
+# again after it.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
