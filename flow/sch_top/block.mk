@@ -41,9 +41,15 @@ top-grt: top-place
 top-cts: top-place
 	$(TOP_ORFS) cts
 
-# The routing stages run on the tile's final views and GDS.
+# The routing stages run on the tile's final views and GDS. The global
+# route is the project's own stage, which the flow's detailed route follows.
 top-route: top-cts
+	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) route
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/sch_top/global_route.tcl
+	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	grep -q '^global_route: done' $(TOP_LOGS)/5_1_grt.log
 
 top-final: top-route
 	$(TOP_ORFS) finish

@@ -79,11 +79,10 @@ export SETUP_SLACK_MARGIN = 0
 # global route
 # The tiles close M1 to M6, and the top's global route overflows over them
 # and in the trunk (record: sch_top clock tree and routing). Until the
-# floorplan answers that, the route is kept with its overflow, and repair
-# after it is skipped, since it would size and buffer for the detours of the
-# overflowed nets rather than for their detailed routes.
-export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 10 -verbose
-export SKIP_INCREMENTAL_REPAIR = 1
+# floorplan answers that, the route is kept with its overflow by a stage of
+# the project's own (global_route.tcl), without the flow's repair after it,
+# which would size and buffer for the detours of the overflowed nets rather
+# than for their detailed routes.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # detailed route
