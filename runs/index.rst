@@ -208,6 +208,24 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top pin access on the tiles
+   * - tile pin clearance trial, one obstruction and the whole tile routed again
+     - detailed route
+     - -147.5
+     - -41,159
+     - -8.1
+     - 
+     - 0
+     - 
+     - sch_top pin access on the tiles
+   * - top global route on the abstract with narrow caps
+     - global route
+     - -429.9
+     - -104,568
+     - -228.8
+     - 227,113 gcells
+     - 
+     - 
+     - sch_top clock tree and routing
    * - flat timing, top clock-tree netlist without parasitics
      - 
      - -204.4
@@ -244,7 +262,7 @@ mutants checks on the RTL:
    * - coverage
      - 99.2% of lines, 98.6% of branches
    * - mutants
-     - 26 of 30 over all modules, 17 of 20 in control logic
+     - 26 of 30 over all modules, 19 of 20 in control logic
    * - latency, arrival to the weight bus at every tile
      - 6 to 37 cycles over 512 measurements, limit 40
    * - latency, candidate beat 0 to the grant strobe

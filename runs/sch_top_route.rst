@@ -196,3 +196,82 @@ The tiles close M1 to M6, so over a tile the top has only M7, which runs
 vertically: every horizontal top route must find room in the channels and
 the trunk.
 No congestion change was tried in this build.
+
+Route on the abstract with narrow caps
+--------------------------------------
+
+The top was built again from synthesis to the clock tree on 8 threads
+against the tile abstract of the record sch_top pin access on the tiles.
+The clock tree and its repair came out as in the build above (setup
+-25.96 ps, hold -111.583 ps after 431 buffers), and pin access gave every
+tile pin an access point:
+
+.. code-block:: text
+
+   #macroValidPlanarAp    = 8720
+   #macroNoAp             = 0
+
+The flow's global route stage did not serve an overflowed route, for two
+reasons.
+With overflow left after its extra iterations, the router took the
+double-spacing rule off three clock trunk nets at a time and repeated all
+its iterations for each three
+(``[WARNING GRT-0273] Disabled NDR (to reduce congestion) for net:
+clknet_0_u_selector.match_clk``); with 112 such nets that would have taken
+many hours, and the run was stopped in its third round.
+With the rules taken off ahead of it, the route ran through, but the
+stage's incremental route after its power recovery has no
+``-allow_congestion`` and stopped on the overflow:
+
+.. code-block:: text
+
+   global_route -end_incremental -congestion_report_file .../congestion_post_recover_power.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Global routing is therefore a stage of the project's own
+(``flow/sch_top/global_route.tcl``): the trunk rules are taken off, the
+route is kept with its overflow after five extra iterations, its timing is
+estimated and its guides written before antenna repair (after
+``repair_antennas`` the estimate stopped with EST-0005, no routes), and the
+flow's repair after global routing is not run.
+The route took 3 minutes 15 seconds:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1594389        529915           33.24%             6 /  1 / 4354
+   M3             2058197        622854           30.26%             2 /  6 / 184697
+   M4             1569925        486134           30.97%             6 /  1 / 3063
+   M5             1518959        285836           18.82%             1 /  4 / 28537
+   M6              967283        262100           27.10%             4 /  1 / 804
+   M7              869844         71416            8.21%             0 /  3 / 5658
+   Total          8578597       2258255           26.32%            19 / 16 / 227113
+   worst slack max -429.90
+   worst slack min -228.76
+   tns max -104567.86
+
+The overflow is as large as in the trial (227,113 against 218,156 gcells),
+and it has moved to M3, the lowest vertical layer, where it is counted over
+the tiles.
+The estimated setup slack is far better than the trial's -3,634 ps, since
+the router's detours are shorter with fewer iterations, but it still
+includes them.
+
+Detailed route
+--------------
+
+The detailed route was started on 8 threads with its end after three
+passes.
+Its first pass went slowly through the overflowed guides:
+
+.. code-block:: text
+
+       Completing 10% with 91623 violations.
+       Completing 20% with 117554 violations.
+       Completing 30% with 140956 violations.
+
+At about 4 minutes for each tenth, the three passes would have taken about
+two hours, and the final stage, the GDS and the sign-off run after them did
+not fit in the time left.
+The top has no routed database, final netlist or GDS yet, and none of its
+sign-off checks after the early ones have run.

@@ -25,19 +25,21 @@ pin_access
 global_route -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 
-# antennas
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
-check_placement -verbose
-check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-
 # timing on global-route parasitics
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# antennas
+# The estimate and the guides come first, since after repair_antennas the
+# router's routes were no longer there to estimate from (EST-0005).
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
 puts "global_route: done"

@@ -20,11 +20,12 @@ from a report, a review or a failing test.
 The tile has been taken to GDS twice and its second final database passes
 23 sign-off checks, with setup, hold, clock and data slew open
 (SIGNOFF OPEN).
-The top has been placed and given its clock tree against the routed
-tile's views, but its routing stops in pin access (DRT-0073 on one tile pin
-whose abstract opening the tile's own routing narrows), so it has no GDS
-and its sign-off run covers only the early checks on the clock-tree
-database.
+The top has been placed, given its clock tree and routed globally against
+the routed tile's views, and every tile pin now has pin access. Its global
+route overflows (227,113 gcells, mostly over the tiles), and its detailed
+route, capped at three passes, has not finished, so it has no final
+database or GDS and its sign-off run covers only the early checks on the
+clock-tree database.
 Flat timing has been run on the top's clock-tree netlist with the tile's
 final netlist and SPEF.
 What is open is listed in `signoff/pending` and in the table below.
@@ -47,13 +48,13 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top trial global route | no overflow | 218,156 gcells overflowed (open) | record: sch_top clock tree and routing, trial global route |
+| Top global route | no overflow | 227,113 gcells overflowed, setup -429.9 ps and hold -228.8 ps estimated (open) | record: sch_top clock tree and routing, route on the abstract with narrow caps |
 | Tile timing, routed and extracted | sign-off slack | setup -147.6 ps at SS, hold -8.1 ps at FF (open) | record: sch_tile final database, second |
 | Tile clock and data slew | 60 ps clock, 320 ps data | 92.7 ps clock at TT, 502.4 ps data at SS (open) | record: sch_tile final database, second |
 | Tile port register clock skew | 50 ps from the mean | 79.7 ps at SS (open) | record: sch_tile final database, second |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | stops in pin access, DRT-0073 on cand_data[104] (open) | record: sch_top pin access on the tiles |
+| Top routing and GDS | routed, no DRC | pin access passes; detailed route not finished, no GDS (open) | records: sch_top pin access on the tiles; sch_top clock tree and routing |
 | Top timing after the clock tree | hold met | setup -26.0 ps at SS, hold -111.6 ps at FF, placement parasitics (open) | record: sch_top clock tree and routing |
 | Flat timing, both modes | sign-off slack | setup -147.6 ps at SS, hold -101.4 ps at SS and -69.9 ps at FF, top without parasitics (open) | record: sch_top flat timing, second run |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
