@@ -262,16 +262,20 @@ Detailed route
 
 The detailed route was started on 8 threads with its end after three
 passes.
-Its first pass went slowly through the overflowed guides:
+Its first pass took 37.8 minutes and left 811,367 violations, spread over
+every layer from M2 to M7 and led by shorts and end-of-line keep-outs:
 
 .. code-block:: text
 
-       Completing 10% with 91623 violations.
-       Completing 20% with 117554 violations.
-       Completing 30% with 140956 violations.
+   [INFO DRT-0199]   Number of violations = 811367.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing      202      0   1057      0   3213      0   1837      0  13317      0   3533      0  27773
+   Short                0      1   9577   1637  33172   1779  66180   4719  61715   4606  84564   6510   6757
+   eolKeepOut           0      0   7415      0   6858      0  67252      0  59454      0  71379      0  83793
 
-At about 4 minutes for each tenth, the three passes would have taken about
-two hours, and the final stage, the GDS and the sign-off run after them did
-not fit in the time left.
+The two passes after it, the final stage, the GDS and the sign-off run did
+not fit in the time left, and the run was ended in the second pass.
 The top has no routed database, final netlist or GDS yet, and none of its
 sign-off checks after the early ones have run.
+With this many violations the detailed route will not converge on this
+floorplan, and the overflow has to be answered first.
