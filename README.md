@@ -23,7 +23,7 @@ The tile has been taken to GDS twice and its second final database passes
 The top has been placed, given its clock tree and routed globally against
 the routed tile's views, and every tile pin now has pin access. Its global
 route overflows (227,113 gcells, mostly over the tiles), and the first
-pass of its detailed route left 811,367 violations; the route has not
+pass of its detailed route left 811,367 violations. The route has not
 finished, so it has no final database or GDS and its sign-off run covers only the early checks on the
 clock-tree database.
 Flat timing has been run on the top's clock-tree netlist with the tile's
