@@ -77,20 +77,17 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # global route
-# The tiles close M1 to M6, and the top's global route overflows over them
-# and in the trunk (record: sch_top clock tree and routing). Until the
-# floorplan answers that, the route is kept with its overflow by a stage of
-# the project's own (global_route.tcl), without the flow's repair after it,
-# which would size and buffer for the detours of the overflowed nets rather
-# than for their detailed routes.
+# The project's own stage (global_route.tcl) opens M7 over the tiles, where
+# the router would otherwise give it no capacity, and keeps any overflow
+# left for the detailed route to settle rather than stopping, as the flow's
+# stage does after each repair (GRT-0116).
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # detailed route
-# For the same reason the detailed route stops after three passes, with
-# its violations left for sign-off to count, and antennas are not repaired
-# again after it.
+# The pass limit stops a route that does not converge within a session's
+# reach, with its violations left for sign-off to count.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final

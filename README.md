@@ -21,11 +21,12 @@ The tile has been taken to GDS twice and its second final database passes
 23 sign-off checks, with setup, hold, clock and data slew open
 (SIGNOFF OPEN).
 The top has been placed, given its clock tree and routed globally against
-the routed tile's views, and every tile pin now has pin access. Its global
-route overflows (227,113 gcells, mostly over the tiles), and the first
-pass of its detailed route left 811,367 violations. The route has not
-finished, so it has no final database or GDS and its sign-off run covers only the early checks on the
-clock-tree database.
+the routed tile's views, and every tile pin has pin access. The global
+router had taken M7 away over the tiles; with M7 open, the global route
+leaves 18,004 gcells of overflow, against 227,113 before. Its detailed
+route has not been run to the end, so the top has no final database or GDS
+and its sign-off run covers only the early checks on the clock-tree
+database.
 Flat timing has been run on the top's clock-tree netlist with the tile's
 final netlist and SPEF.
 What is open is listed in `signoff/pending` and in the table below.
@@ -48,7 +49,7 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top global route | no overflow | 227,113 gcells overflowed, setup -429.9 ps and hold -228.8 ps estimated (open) | record: sch_top clock tree and routing, route on the abstract with narrow caps |
+| Top global route | no overflow | 18,004 gcells overflowed, setup -353.7 ps and hold -197.4 ps estimated (open) | record: sch_top routing over the tiles |
 | Tile timing, routed and extracted | sign-off slack | setup -147.6 ps at SS, hold -8.1 ps at FF (open) | record: sch_tile final database, second |
 | Tile clock and data slew | 60 ps clock, 320 ps data | 92.7 ps clock at TT, 502.4 ps data at SS (open) | record: sch_tile final database, second |
 | Tile port register clock skew | 50 ps from the mean | 79.7 ps at SS (open) | record: sch_tile final database, second |
