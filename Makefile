@@ -203,7 +203,7 @@ $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb
 # picture of the routed tile, for the run records
 .PHONY: tile-picture
 tile-picture: $(TILE_RESULTS)/6_final.gds
-	TILE_GDS=$(TILE_RESULTS)/6_final.gds TILE_PNG=$(TILE_WORK)/final.png klayout -zz -r flow/sch_tile/picture.py
+	LAYOUT_GDS=$(TILE_RESULTS)/6_final.gds LAYOUT_PNG=$(TILE_WORK)/final.png klayout -zz -r flow/lib/layout_picture.py
 
 tile-gpl-path:
 	@echo $(TILE_RESULTS)/3_3_place_gp.odb

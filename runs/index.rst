@@ -226,6 +226,33 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top clock tree and routing
+   * - top global route with M7 kept over the tiles, after electrical repair
+     - global route
+     - -353.7
+     - -41,416
+     - -197.4
+     - 18,004 gcells
+     - 
+     - 
+     - sch_top routing over the tiles
+   * - top detailed route, two passes
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 15,403 after the second pass
+     - 
+     - sch_top routing over the tiles
+   * - top final, sign-off run
+     - GDS
+     - -409.8
+     - 
+     - -209.4
+     - 
+     - 15,123 rule violations, 555 shorts at LVS
+     - 6,998 (51,488 cells, 14.9% SLVT)
+     - sch_top routing over the tiles
    * - flat timing, top clock-tree netlist without parasitics
      - 
      - -204.4
@@ -240,6 +267,15 @@ The record of each run is in this folder under the title given.
      - -147.6
      - -272,991
      - -69.9
+     - 
+     - 
+     - 
+     - sch_top flat timing
+   * - flat timing, final netlists of both levels
+     - 
+     - -409.8
+     - -348,562
+     - -219.3
      - 
      - 
      - 

@@ -75,4 +75,45 @@ clock tree and routing).
      - -69.9 ps
      - 1,201
 
-The run is to be repeated with the top's SPEF once the top is routed.
+Final netlists
+--------------
+
+The third run (``make flat-timing`` with its defaults) took the top's final
+netlist and SPEF with the tile's final netlist and SPEF, two sessions at a
+time on one thread each, in about two minutes a session:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   slow         -409.8    -348561.5       -202.1     -18097.9             9205             283
+   func   fast            6.8          0.0       -219.3     -44811.9                0            1454
+   shift  slow         3220.2          0.0       -234.2     -34515.1                0             431
+   shift  fast         4488.2          0.0       -218.5     -62537.1                0            1675
+
+Setup at SS is now the top's own worst path,
+``u_voq_ctr.select_hot[26]`` into ``u_voq_ctr.slot_hits[1][11]``, at the
+-409.8 ps that the sign-off run gives, ahead of the tile's -147.6 ps.
+The worst hold paths in func are ``rst_n`` into
+``u_reset_pipe.rst_n_port`` at FF and ``u_voq_ctr.grant_entry[1][22]`` into
+``u_wbus.wb_weight_a[89]`` at SS, and in shift the scan enable into the
+weight bus drops, all at the top, where the register tree's branches lie
+hundreds of picoseconds apart (record: sch_top routing over the tiles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, func at SS
+     - Setup failing endpoints
+     - Hold WNS, func at FF
+     - Hold failing endpoints at FF
+   * - second
+     - -147.6 ps
+     - 8,192
+     - -69.9 ps
+     - 1,201
+   * - third, final netlists
+     - -409.8 ps
+     - 9,205
+     - -219.3 ps
+     - 1,454

@@ -279,3 +279,5 @@ The top has no routed database, final netlist or GDS yet, and none of its
 sign-off checks after the early ones have run.
 With this many violations the detailed route will not converge on this
 floorplan, and the overflow has to be answered first.
+The record sch_top routing over the tiles finds its cause in the global
+router, which had given M7 no capacity over the tiles.

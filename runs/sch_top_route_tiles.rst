@@ -119,3 +119,110 @@ The picture shows the overflowed gcells of the last route in the table
 What remains are single M7 columns over the lower tiles, where the pins of
 one name line up for both pairs of a column, and the two junctions in the
 trunk.
+
+Detailed route
+--------------
+
+The detailed route of the last global route ran on 8 threads.
+Its first pass took 26.5 minutes and left 75,125 violations, against
+811,367 on the route with M7 blocked, and its second pass took 29.7
+minutes and left 15,403:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 15403.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    396      0    358      0     94      0    525      0
+   EOL                  0    429      0    250      0    347      0     76      0     24      0     23
+   Metal Spacing      146    236      0    973      0    342      0    171      0    112      0     82
+   Short                0    846     56    553     22    837     23    239     20   1232    141    388
+   eolKeepOut           0   1764      0    863      0   1794      0    492      0    558      0    480
+
+A first run allowed 20 passes and was stopped in its second, since passes
+of this length would not have fitted in the session, and the route now
+stops after its second pass.
+The violations fall by a factor of five from the first pass to the second,
+so the route converges on this floorplan, but it needs more passes than a
+session gives one run of the top.
+
+Final stage
+-----------
+
+The flow's final report deletes every obstruction of the block before it
+writes the DEF, and stopped on the system obstructions that the
+rectilinear outline gives the notch:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+The final stage's hook (``flow/sch_top/final.tcl``) now makes that delete
+skip system obstructions, and the stage streamed the top's first GDS with
+the tiles' layout merged in.
+
+.. image:: sch_top_final.png
+
+The picture (``make top-layout-picture``) is dominated by the M8 and M9
+straps, under which the tiles show in outline.
+
+Sign-off and the project's own runs
+-----------------------------------
+
+``make signoff-top`` ran the whole sign-off on the final database in both
+modes.
+Sixteen checks failed only because their pending rows, written while the
+top had no final database, no longer held anything.
+With those rows removed, two runs of fifteen of these checks alone
+(``--only``) passed fourteen of them: placement, structure, grid, equiv,
+crossings, power, parasitics, corners, macros, exceptions, constrained,
+sdc, gatesim and rtl, while antenna does not apply, since the kit has no
+antenna rules.
+The sixteenth, goals, gave 8 cycles per match in the whole run, and was
+not run again.
+Mutants passed in the whole run, and the checks that remain open are
+these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -409.8 ps at SS (816 endpoints), hold -209.4 ps at FF (1,027 in func)
+   * - clocks
+     - port registers 161.6 ps from the mean at SS, clock slew 128.7 ps at TT
+   * - electrical
+     - data slew 0.619 ns at SS on 585 pins, two outputs over their capacitance limit
+   * - ir
+     - 3.72% on VDD and 4.08% on VSS, worst at the counter macros on the west edge
+   * - routing
+     - 15,123 rule violations
+   * - lvs
+     - 555 shorts traced in the GDS
+   * - drc
+     - spacing and no-bend rules on M2 to M7 in the 385 windows judged
+   * - levels
+     - the tile's last whole run is open
+   * - record
+     - no row for the top in ``runs/signoff.csv``
+
+The worst setup and hold paths are those of the global-route estimate.
+The hold path runs from ``u_voq_ctr.grant_entry[1][22]``, clocked through
+the macro tree and its clock gate at 534 ps at FF, to
+``u_wbus.wb_weight_a[89]``, clocked through the register tree at 939 ps,
+whose last branch net of 96 fF took 389 ps on the route that let clocks
+onto M2 and M3.
+The tree builder puts the 46 clock gates on the tiles' macro tree and the
+3,845 free registers on a register tree, and balances the two only
+coarsely, so the gated and the free registers sit several hundred
+picoseconds apart.
+A tree built for the top's registers as one set, with the tiles' insertion
+met at its root, is the next step for the top's timing, and was not tried.
+
+On the final databases of both levels, the project's own simulations
+(``make sim-final``) passed all four runs: the four-state run (407 cycles,
+no unknown control output), BIST on all ten macros with a clean pass and
+an injected stuck bit in macro 6, and scan shift through the tile's 4
+chains and the top's 36.
+``make measure-final`` gave the top 14.90% SLVT cells, pair channels of
+11.880 um, column gaps of 4.302 and 4.350 um and a row gap of 4.320 um.

@@ -54,6 +54,11 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/sch_top/global_route.t
 top-final: top-route
 	$(TOP_ORFS) finish
 
+# picture of the routed top, for the run records
+.PHONY: top-layout-picture
+top-layout-picture: $(TOP_RESULTS)/6_final.gds
+	LAYOUT_GDS=$< LAYOUT_PNG=$(TOP_WORK)/final.png LAYOUT_SIZE=1400x720 klayout -zz -r flow/lib/layout_picture.py
+
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 

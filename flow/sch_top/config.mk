@@ -84,10 +84,11 @@ export SETUP_SLACK_MARGIN = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 
 # detailed route
-# The pass limit stops a route that does not converge within a session's
-# reach, with its violations left for sign-off to count.
+# The route stops after its second pass (passes count from 0), with its
+# violations left for sign-off to count. The first pass took 24 to 32
+# minutes on 8 threads (record: sch_top routing over the tiles).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final

@@ -20,20 +20,25 @@ from a report, a review or a failing test.
 The tile has been taken to GDS twice and its second final database passes
 23 sign-off checks, with setup, hold, clock and data slew open
 (SIGNOFF OPEN).
-The top has been placed, given its clock tree and routed globally against
-the routed tile's views, and every tile pin has pin access. The global
-router had taken M7 away over the tiles; with M7 open, the global route
-leaves 18,004 gcells of overflow, against 227,113 before. Its detailed
-route has not been run to the end, so the top has no final database or GDS
-and its sign-off run covers only the early checks on the clock-tree
-database.
-Flat timing has been run on the top's clock-tree netlist with the tile's
-final netlist and SPEF.
+The top has been taken to GDS once, against the routed tile's views. The
+global router had taken M7 away over the tiles; with M7 open, the global
+route leaves 18,004 gcells of overflow, against 227,113 before, and the
+detailed route stops after its second pass with 15,403 violations. Its
+whole sign-off run on the final database ended SIGNOFF FAIL, since sixteen
+pending rows written before the top had a final database no longer held
+anything; they have been removed. Setup, hold, clocks, slew, IR drop,
+routing rules and LVS shorts are open at the top.
+Flat timing has been run on the top's final netlist and SPEF with the
+tile's final netlist and SPEF.
+The project's scan, four-state and BIST simulations pass on the final
+netlists of both levels.
 What is open is listed in `signoff/pending` and in the table below.
 The layout figures come from the flow scripts as landed with this README,
 on the RTL of commit 458e5fb; each names its record in `runs/`.
 
 ![sch_tile final layout](runs/sch_tile_final.png)
+
+![sch_top final layout](runs/sch_top_final.png)
 
 ## Targets and results
 
@@ -43,9 +48,9 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Arrival notice to the weight bus | 40 cycles | 6 to 37 cycles over 512 arrivals | `tests/latency.py` |
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
-| Channels between tiles | at most 12 um | 11.88 um pair channels, 4.32 um column gaps | floorplan document, Outline |
-| SLVT share | at most 35% of cells | tile 8.4% placed, 7.8% in the second final database; top 12.7% placed | tile placement; record: sch_tile final database |
-| Static IR at 1.25 times peak power, top share | 2.0% | 1.57% VDD, 1.48% VSS, grid-only with estimated currents | record: sch_top grid-only IR before placement |
+| Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
+| SLVT share | at most 35% of cells | tile 8.4% placed, 7.8% in the second final database; top 12.7% placed, 14.9% final | tile placement; record: sch_tile final database, second; record: sch_top routing over the tiles |
+| Static IR at 1.25 times peak power, top share | 2.0% | 3.72% VDD, 4.08% VSS on the final database, worst at the counter macros (open); 1.57% and 1.48% grid-only with estimated currents | record: sch_top routing over the tiles; record: sch_top grid-only IR before placement |
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
@@ -55,9 +60,11 @@ on the RTL of commit 458e5fb; each names its record in `runs/`.
 | Tile port register clock skew | 50 ps from the mean | 79.7 ps at SS (open) | record: sch_tile final database, second |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | pin access passes; detailed route not finished, no GDS (open) | records: sch_top pin access on the tiles; sch_top clock tree and routing |
+| Top routing and GDS | routed, no DRC | GDS streamed; 15,123 routing rule violations and 555 shorts traced in the GDS after two detailed-route passes (open) | record: sch_top routing over the tiles |
 | Top timing after the clock tree | hold met | setup -26.0 ps at SS, hold -111.6 ps at FF, placement parasitics (open) | record: sch_top clock tree and routing |
-| Flat timing, both modes | sign-off slack | setup -147.6 ps at SS, hold -101.4 ps at SS and -69.9 ps at FF, top without parasitics (open) | record: sch_top flat timing, second run |
+| Top timing, routed and extracted | sign-off slack | setup -409.8 ps at SS, hold -209.4 ps at FF (open) | record: sch_top routing over the tiles |
+| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 128.7 ps clock slew at TT, port registers 161.6 ps from the mean at SS (open) | record: sch_top routing over the tiles |
+| Flat timing, both modes | sign-off slack | setup -409.8 ps at SS, hold -219.3 ps at FF in func and -234.2 ps at SS in shift, final netlists and SPEF of both levels (open) | record: sch_top flat timing, final netlists |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
@@ -94,6 +101,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make tile-place`, `make tile-cts`, `make tile-views` | tile through placement, clock tree, abstract views in `build/sch_tile/` |
 | `make tile-check` | floorplan and scan check of the placed tile |
 | `make tile-picture` | picture of the routed tile from its GDS, `build/sch_tile/final.png` |
+| `make top-layout-picture` | picture of the routed top from its GDS, `build/sch_top/final.png` |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
 | `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing and final stage |
 | `make top-ir` | grid-only IR analysis of the top |
