@@ -6,8 +6,9 @@ record sch_top clock tree and routing, and the first pass of its detailed
 route left 811,367 violations.
 This record finds the cause in the global router's handling of the top
 routing layer over the tiles, and follows the route that results.
-Every run here starts from the same clock-tree database (4_cts.odb, built
-against the second final tile's views) on 8 threads.
+Every route here starts from the same clock-tree database (4_cts.odb,
+built against the second final tile's views); the stages ran on 8 threads
+and the probes on 4.
 
 Cause
 -----
@@ -53,9 +54,9 @@ Fix
 The project's global route stage (``flow/sch_top/global_route.tcl``) names
 M8 as the highest layer for the global route and gives it no capacity, so
 that M7 keeps its tracks over the tiles while no wire is routed on M8.
-The stage fails if a guide lies on M8 or M9 (its pattern was seen to count
-the one M8 line added to a copy of a guide file), and the database it writes gives the
-detailed route M7 as its highest layer again.
+The stage fails if a guide lies on M8 or M9 (its pattern was seen to
+count the one M8 line added to a copy of a guide file), and the database
+it writes gives the detailed route M7 as its highest layer again.
 The router's M7 resource rose from 869,844 to 1,348,469 tracks.
 
 With M7 open, the overflow left lay on M7 over ``u_tile0``, which carries
@@ -64,10 +65,11 @@ north under the column gaps.
 No cell pin lies on M6 or M7, and over the tiles M7 carries only straight
 wires without vias, so these two layers were then derated by 15% and 10%
 in place of the flow's 25%.
-Clock nets are routed on M4 and above, as the platform sets them; one run
-of this series let them onto M2 and M3, and its hold estimate at FF was
-137 ps worse (-334.8 ps), led by a register-tree leaf net of 96 fF whose
-wire took 389 ps.
+Clock nets are routed on M4 and above, as the platform sets them.
+The first two routes with M8 named let them onto M2 and M3, and their hold
+estimates at FF were -304.1 and -334.8 ps; the worst hold path of the
+second ran through a register-tree branch net of 96 fF whose wire took
+389 ps.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +94,16 @@ wire took 389 ps.
      - 75,473
      -
      -
-   * - M8 named
+   * - M8 named, clocks on M2 and above
      - 5
      - 22,627
      - -363.8
      - -304.1
+   * - M8 named, M6 and M7 derated less, clocks on M2 and above
+     - 5
+     - 18,540
+     - -471.3
+     - -334.8
    * - M8 named, M6 and M7 derated less, clocks on M4 and above
      - 5
      - 18,137
@@ -114,8 +121,8 @@ have taken longer than the detailed route it was meant to spare.
 
 .. image:: sch_top_congestion_m7.png
 
-The picture shows the overflowed gcells of the last route in the table
-(``flow/sch_top/picture.py`` with the congestion report).
+The picture shows the overflowed gcells of the route that left 18,137
+(``flow/sch_top/picture.py`` with its congestion report).
 What remains are single M7 columns over the lower tiles, where the pins of
 one name line up for both pairs of a column, and the two junctions in the
 trunk.
@@ -141,9 +148,9 @@ minutes and left 15,403:
 A first run allowed 20 passes and was stopped in its second, since passes
 of this length would not have fitted in the session, and the route now
 stops after its second pass.
-The violations fall by a factor of five from the first pass to the second,
-so the route converges on this floorplan, but it needs more passes than a
-session gives one run of the top.
+The violations fell by a factor of five from the first pass to the
+second, so the route is converging on this floorplan, but it needs more
+passes than a session gives one run of the top.
 
 Final stage
 -----------
