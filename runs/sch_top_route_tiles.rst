@@ -146,11 +146,11 @@ minutes and left 15,403:
    eolKeepOut           0   1764      0    863      0   1794      0    492      0    558      0    480
 
 A first run allowed 20 passes and was stopped in its second, since passes
-of this length would not have fitted in the session, and the route now
-stops after its second pass.
+of this length would have taken several hours, and the route now stops
+after its second pass.
 The violations fell by a factor of five from the first pass to the
 second, so the route is converging on this floorplan, but it needs more
-passes than a session gives one run of the top.
+passes than were run here.
 
 Final stage
 -----------
