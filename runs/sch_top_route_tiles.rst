@@ -186,8 +186,12 @@ sdc, gatesim and rtl, while antenna does not apply, since the kit has no
 antenna rules.
 The sixteenth, goals, gave 8 cycles per match in the whole run, and was
 not run again.
-Mutants passed in the whole run, and the checks that remain open are
-these:
+A second whole run with the renewed rows and ``--record`` was started
+after that, and was stopped once 28 of its checks had reported, each of
+them PASS, not applicable, or OPEN under its pending row; drc, mutants,
+levels, goals and record had not reported, and no row was recorded.
+Mutants passed in the first whole run, and the checks that remain open
+are these:
 
 .. list-table::
    :header-rows: 1

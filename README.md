@@ -26,8 +26,10 @@ route leaves 18,004 gcells of overflow, against 227,113 before, and the
 detailed route stops after its second pass with 15,403 violations. Its
 whole sign-off run on the final database ended SIGNOFF FAIL, since sixteen
 pending rows written before the top had a final database no longer held
-anything; they have been removed. Setup, hold, clocks, slew, IR drop,
-routing rules and LVS shorts are open at the top.
+anything; they have been removed, and a second whole run, stopped before
+its DRC had finished, gave every check that reported PASS or OPEN. Setup,
+hold, clocks, slew, IR drop, routing rules, DRC and LVS shorts are open at
+the top.
 Flat timing has been run on the top's final netlist and SPEF with the
 tile's final netlist and SPEF.
 The project's scan, four-state and BIST simulations pass on the final
