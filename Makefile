@@ -220,17 +220,20 @@ test-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.odb
 -include flow/flat_timing.mk
 
 # sign-off
-# Both levels are built to GDS first. The tile's views follow its final
-# database, which make sees only in a run that starts after it exists, so
-# each step is a make run of its own. Every level gets its verdict even when
-# the other's build or sign-off fails, and the top is also judged on its
-# clock-tree database, which stands until its routing passes.
-SIGNOFF_JOBS ?= 8
-.PHONY: signoff signoff-tile signoff-top signoff-top-early
+# The tile is built to GDS first. Its views follow its final database, which
+# make sees only in a run that starts after it exists, so each step is a make
+# run of its own. The tile's sign-off then runs beside the top's build, and
+# the top is also judged on its clock-tree database, beside its route. Every
+# level gets its verdict even when the other's build or sign-off fails.
+SIGNOFF_JOBS ?= 5
+.PHONY: signoff signoff-tile signoff-top signoff-top-early signoff-top-built
 signoff:
 	$(MAKE) tile-gds
 	$(MAKE) tile-views
-	$(MAKE) -k top-final signoff-tile signoff-top-early signoff-top
+	$(MAKE) -k -j 3 signoff-tile signoff-top-early signoff-top-built
+
+signoff-top-built: top-final
+	$(MAKE) signoff-top
 
 signoff-tile signoff-top: signoff-%:
 	@mkdir -p build/signoff

@@ -106,7 +106,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
 | `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing and final stage |
 | `make top-ir` | grid-only IR analysis of the top |
-| `make signoff` | both levels to GDS, then `signoff run` on the tile, the top's early checks and the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
+| `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
 | `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
