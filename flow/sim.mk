@@ -19,7 +19,7 @@ sim-scan:
 
 # Final databases of both levels. The tile's can be that of the flow variant
 # eco (FINAL_TILE_DB=build/sch_tile/results/asap7/sch_tile/eco/6_final.odb).
-FINAL_TOP_DB ?= build/sch_top/results/asap7/sch_top/base/6_final.odb
+FINAL_TOP_DB ?= build/sch_top/results/asap7/sch_top/eco/6_final.odb
 FINAL_TILE_DB ?= build/sch_tile/results/asap7/sch_tile/base/6_final.odb
 SIM_FINAL = build/sim_final
 MEASURE = build/measure

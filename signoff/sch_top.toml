@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/sch_top/results/asap7/sch_top/base/1_2_yosys.v"
-odb = "build/sch_top/results/asap7/sch_top/base/6_final.odb"
-gds = "build/sch_top/results/asap7/sch_top/base/6_final.gds"
+odb = "build/sch_top/results/asap7/sch_top/eco/6_final.odb"
+gds = "build/sch_top/results/asap7/sch_top/eco/6_final.gds"
 
 [[macro]]
 name = "sch_tile"

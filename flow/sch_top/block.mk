@@ -11,7 +11,7 @@ TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/M
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sch_top/base
 TOP_RUN = $(TOP_ORFS) run
 
-.PHONY: top-synth top-floorplan top-ir top-picture top-place top-grt top-cts top-route top-final top-clean
+.PHONY: top-synth top-floorplan top-ir top-picture top-place top-grt top-cts top-route top-base-final top-final top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -51,12 +51,37 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/sch_top/global_route.t
 	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	grep -q '^global_route: done' $(TOP_LOGS)/5_1_grt.log
 
-top-final: top-route
+top-base-final: top-route
 	$(TOP_ORFS) finish
+
+# threshold-voltage ECO
+# The routed top of the base variant is swapped to faster or slower cell
+# flavours against its extracted parasitics, and becomes the filled
+# database of the variant eco, whose final report and GDS are built as the
+# base variant's are. The swaps change no wire, so the SDC is the base's.
+TOP_FINAL = $(TOP_WORK)/results/asap7/sch_top/eco
+TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sch_top/eco
+
+top-final: top-base-final
+	$(MAKE) $(TOP_FINAL)/6_final.gds
+
+$(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/sch_top/eco_vt.tcl
+	@mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/sch_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco \
+		ECO_DB=../base/6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$@
+	grep -q '^eco_vt: done' $(TOP_ECO_LOGS)/6_1_eco.log
+
+$(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/6_1_fill.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb
+	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # picture of the routed top, for the run records
 .PHONY: top-layout-picture
-top-layout-picture: $(TOP_RESULTS)/6_final.gds
+top-layout-picture: $(TOP_FINAL)/6_final.gds
 	LAYOUT_GDS=$< LAYOUT_PNG=$(TOP_WORK)/final.png LAYOUT_SIZE=1400x720 klayout -zz -r flow/lib/layout_picture.py
 
 top-clean:
