@@ -307,6 +307,24 @@ The record of each run is in this folder under the title given.
      - 29,446 rule violations, 864 shorts at LVS
      - 7,525 (56,343 cells, 13.6% SLVT)
      - sch_top clock balance
+   * - flat timing, second final netlists of both levels
+     - 
+     - -334.3
+     - -357,884
+     - -41.5
+     - 
+     - 
+     - 
+     - sch_top flat timing
+   * - top threshold-voltage ECO on the second build, sign-off timing checks only
+     - GDS
+     - -97.8
+     - -7,869
+     - -41.5
+     - 
+     - 
+     - 7,525 (56,343 cells, 15.8% SLVT)
+     - sch_top threshold-voltage ECO
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

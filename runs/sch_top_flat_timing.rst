@@ -117,3 +117,48 @@ hundreds of picoseconds apart (record: sch_top routing over the tiles).
      - 9,205
      - -219.3 ps
      - 1,454
+
+Second final netlists
+---------------------
+
+The fourth run took the final netlist and SPEF of the top's second build
+(record: sch_top clock balance), before its threshold-voltage ECO, with
+the tile's final netlist and SPEF, two sessions at a time on one thread
+each:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   slow         -334.3    -357883.7        -16.7        -91.3             8967              12
+   func   fast           97.8          0.0        -41.5      -2850.6                0             423
+   shift  slow         3074.2          0.0       -132.0      -4502.4                0             97
+   shift  fast         4399.4          0.0        -79.6      -5175.4                0             514
+
+Setup at SS and hold at FF in func are the top's own worst paths, at the
+figures that the top's sign-off run gives: ``u_voq_ctr.select_hot[26]``
+into ``u_voq_ctr.slot_hits[1][29]`` and ``u_voq_ctr.select_hot[23]`` into
+the scan input of ``u_wbus.u_drop_west/seed_data[49]``.
+The setup count includes the tile's own misses in all eight instances.
+In shift the worst hold path is ``scan_en`` into the hist gate's registers
+(``u_wbus.hist_data[159]``) at -132.0 ps, against -100.9 ps in the top's
+sign-off run, which reads parasitics of its own extraction; the difference
+was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, func at SS
+     - Setup failing endpoints
+     - Hold WNS, func at FF
+     - Hold failing endpoints at FF
+   * - third, first final netlists
+     - -409.8 ps
+     - 9,205
+     - -219.3 ps
+     - 1,454
+   * - fourth, second final netlists
+     - -334.3 ps
+     - 8,967
+     - -41.5 ps
+     - 423
