@@ -319,7 +319,7 @@ The record of each run is in this folder under the title given.
    * - top threshold-voltage ECO on the second build, sign-off timing checks only
      - GDS
      - -97.8
-     - -7,869
+     - -8,202
      - -41.5
      - 
      - 
