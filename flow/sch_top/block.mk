@@ -6,7 +6,9 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/sch_top/base
 TOP_CPUS ?= 7-14
 TOP_THREADS ?= 8
 TOP_DONT_USE ?= $(DONT_USE)
-TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own make runs one step at a time, even under make -j, since
+# some of its steps write files that no rule names (2_1_floorplan.sdc).
+TOP_ORFS = taskset -c $(TOP_CPUS) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_LOGS = $(TOP_WORK)/logs/asap7/sch_top/base
 TOP_RUN = $(TOP_ORFS) run
