@@ -232,8 +232,9 @@ signoff:
 	$(MAKE) tile-views
 	$(MAKE) -k -j 3 signoff-tile signoff-top-early signoff-top-built
 
+# The top's whole run comes last, alone, and takes more cores.
 signoff-top-built: top-final
-	$(MAKE) signoff-top
+	$(MAKE) signoff-top SIGNOFF_JOBS=12
 
 signoff-tile signoff-top: signoff-%:
 	@mkdir -p build/signoff
