@@ -104,7 +104,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make tile-picture` | picture of the routed tile from its GDS, `build/sch_tile/final.png` |
 | `make top-layout-picture` | picture of the routed top from its GDS, `build/sch_top/final.png` |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
-| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing and final stage |
+| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing, and final stage with the threshold-voltage ECO (flow variant `eco`) |
 | `make top-ir` | grid-only IR analysis of the top |
 | `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
