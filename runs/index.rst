@@ -325,6 +325,42 @@ The record of each run is in this folder under the title given.
      - 
      - 7,525 (56,343 cells, 15.8% SLVT)
      - sch_top threshold-voltage ECO
+   * - tile from a clean checkout, sign-off run
+     - GDS
+     - -175.1
+     - -71,020
+     - -16.8
+     - 
+     - 
+     - 6,354
+     - sch_tile final database
+   * - top from a clean checkout, global route
+     - global route
+     - -256.9
+     - 
+     - -65.4
+     - 23,620
+     - 
+     - 
+     - sch_top from a clean checkout
+   * - top from a clean checkout with the ECO, sign-off run
+     - GDS
+     - -140.5
+     - -4,487
+     - -61.6
+     - 
+     - 30,066 rule violations, 815 shorts at LVS
+     - 7,617 (57,656 cells, 15.4% SLVT)
+     - sch_top from a clean checkout
+   * - flat timing, clean checkout
+     - 
+     - -175.1
+     - -570,817
+     - -61.6
+     - 
+     - 
+     - 
+     - sch_top flat timing
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

@@ -162,3 +162,49 @@ was not traced.
      - 8,967
      - -41.5 ps
      - 423
+
+Build from a clean checkout
+---------------------------
+
+The fifth run took the final netlists and SPEF of both levels from the
+build of ``make signoff`` in a fresh clone (record: sch_top from a clean
+checkout), the top's after its threshold-voltage ECO, one session at a
+time on one thread:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   slow         -175.1    -570817.2          2.1          0.0            10358               0
+   func   fast           96.9          0.0        -61.6      -1673.0                0             204
+   shift  slow         2892.5          0.0       -165.8      -5710.6                0              90
+   shift  fast         4332.5          0.0       -134.5      -4738.4                0             286
+
+Setup at SS is now the tile's own worst path,
+``row[1].u_argmax.result_valid`` into ``u_state.pair_weight[159]``, at the
+-175.1 ps of the tile's sign-off run, ahead of the top's -140.5 ps; the
+count holds the tile's misses in all eight instances.
+Hold at FF in func is the top's ``u_cfg.g_queue[0].entry[14]`` into the
+scan input of ``u_cfg.g_queue[1].entry[14]``, at the -61.6 ps of the top's
+sign-off run.
+In shift the worst hold path is ``scan_en`` into ``u_reset_pipe.rst_n_port``
+at -165.8 ps at SS, against -119.4 ps in the top's sign-off run; as in the
+fourth run, the difference was not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS, func at SS
+     - Setup failing endpoints
+     - Hold WNS, func at FF
+     - Hold failing endpoints at FF
+   * - fourth, second final netlists
+     - -334.3 ps
+     - 8,967
+     - -41.5 ps
+     - 423
+   * - fifth, clean checkout with the ECO
+     - -175.1 ps
+     - 10,358
+     - -61.6 ps
+     - 204
