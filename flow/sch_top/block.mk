@@ -3,8 +3,8 @@
 TOP_WORK ?= build/sch_top
 TOP_CONFIG = flow/sch_top/config.mk
 TOP_RESULTS = $(TOP_WORK)/results/asap7/sch_top/base
-TOP_CPUS ?= 7-14
-TOP_THREADS ?= 8
+TOP_CPUS ?= 5-14
+TOP_THREADS ?= 10
 TOP_DONT_USE ?= $(DONT_USE)
 # The flow's own make runs one step at a time, even under make -j, since
 # some of its steps write files that no rule names (2_1_floorplan.sdc).

@@ -82,13 +82,19 @@ export SETUP_SLACK_MARGIN = 0
 # left for the detailed route to settle rather than stopping, as the flow's
 # stage does after each repair (GRT-0116).
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+# Routed data slew reached 0.531 ns at SS on 483 pins after electrical
+# repair on global-route parasitics against the 0.32 ns limit, so repair
+# keeps a margin, as in the tile. The flow reads these in every stage.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # detailed route
-# The route stops after its second pass (passes count from 0), with its
+# The route stops after its third pass (passes count from 0), with its
 # violations left for sign-off to count. The first pass took 24 to 32
-# minutes on 8 threads (record: sch_top routing over the tiles).
+# minutes on 8 threads (record: sch_top routing over the tiles), and the
+# second cut the violations by a factor of three.
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
-export DETAILED_ROUTE_END_ITERATION = 1
+export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final

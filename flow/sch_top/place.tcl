@@ -6,4 +6,4 @@ foreach inst $::trunk_anchors {
 }
 
 # the top's four chains, after the tiles' 32
-scan_stitch_from 32 4 {scan_in[%d]} {scan_out[%d]}
+scan_stitch_from 32 4 {scan_in[%d]} {scan_out[%d]} BUFx2_ASAP7_75t_L

@@ -1,8 +1,14 @@
 # Stitches the top's own chains, which take scan ports first to first +
 # count - 1 because the tiles' chains come first. The library's scan_stitch
-# numbers chains from 0, so this is its counterpart with an offset.
-proc scan_stitch_from {first chain_count in_pattern out_pattern} {
+# numbers chains from 0, so this is its counterpart with an offset. As
+# there, each scan port gets a buffer beside its pin, since the port buffers
+# were inserted before the chains existed.
+proc scan_stitch_from {first chain_count in_pattern out_pattern buffer} {
     set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer]
+    if {$master eq "NULL"} {
+        error "scan: no master $buffer"
+    }
     set flops {}
     foreach inst [scan_flops $block] {
         lappend flops [list $inst {*}[inst_center $inst]]
@@ -35,7 +41,10 @@ proc scan_stitch_from {first chain_count in_pattern out_pattern} {
         if {abs($first_x - $out_x) + abs($first_y - $out_y) < abs($last_x - $out_x) + abs($last_y - $out_y)} {
             set order [lreverse $order]
         }
-        set previous [port_net $block [format $in_pattern $port]]
+        set in_name [format $in_pattern $port]
+        set previous [odb::dbNet_create $block scan_in_buffered_$port]
+        insert_buffer_cell $block $master scan_in_buffer_$port [port_net $block $in_name] $previous \
+            [pin_location [$block findBTerm $in_name]]
         foreach inst $order {
             connect_pin $inst SI $previous
             set previous [[$inst findITerm QN] getNet]
@@ -50,9 +59,12 @@ proc scan_stitch_from {first chain_count in_pattern out_pattern} {
         if {$tie_net ne "NULL"} {
             remove_dangling_tie $tie_net
         }
-        $out_port connect $previous
+        set scan_out [odb::dbNet_create $block scan_out_buffered_$port]
+        $out_port connect $scan_out
+        insert_buffer_cell $block $master scan_out_buffer_$port $previous $scan_out [pin_location $out_port]
         lappend lengths [llength $strip]
     }
+    global_connect
     utl::info FLW 903 "Scan: top chains $first to [expr {$first + $chain_count - 1}] of [join $lengths {, }] flops."
     return $lengths
 }
