@@ -361,6 +361,33 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top flat timing
+   * - top third build, global route
+     - global route
+     - -425.1
+     - -87,194
+     - -23.4
+     - 38,492
+     - 
+     - 
+     - sch_top third build
+   * - top third build with the ECO, sign-off run
+     - GDS
+     - -230.4
+     - -8,800
+     - -17.4
+     - 
+     - 51,481 rule violations, 709 shorts at LVS
+     - 7,913 (60,592 cells, 16.9% SLVT)
+     - sch_top third build
+   * - flat timing, third build
+     - 
+     - -196.6
+     - -574,221
+     - -22.0
+     - 
+     - 
+     - 
+     - sch_top third build
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

@@ -167,5 +167,5 @@ and the injected stuck bit in macro 6 found), scan shift through the top's
 36 chains (1,300 to 1,762 flops, 48,645 in all) and the tile's four.
 ``make measure-final`` gave 57,656 cells at the top, 15.43% of them SLVT,
 and the same 11.880 um pair channels.
-The layout pictures ``runs/sch_top_final.png`` and ``runs/sch_tile_final.png``
-were drawn from this build's GDS.
+The layout picture ``runs/sch_tile_final.png`` was drawn from this build's
+GDS; the top's picture has since been drawn again from the third build.

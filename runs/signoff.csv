@@ -20,10 +20,10 @@ sch_top,core_area_um2,185185
 sch_top,die_area_um2,186172
 sch_top,excepted_endpoints,0
 sch_top,exceptions,3
-sch_top,hold_slack_ns,-0.11943
+sch_top,hold_slack_ns,-0.017358
 sch_top,period_ns,1
-sch_top,power_mw,232.884
-sch_top,setup_slack_ns,-0.140468
+sch_top,power_mw,235.089
+sch_top,setup_slack_ns,-0.230389
 sch_top,synth_cells,35488
 sch_top,timed_endpoints,43335
 sch_top,wire_length_um,1.2838e+06

@@ -17,28 +17,34 @@ them).
 The design is not signed off.
 The RTL is frozen at commit 458e5fb; after it an RTL change needs a reason
 from a report, a review or a failing test.
-`make signoff` has been run from a clean checkout (commit 8cfd25a, record
-sch_top from a clean checkout): it rebuilt both levels to GDS, ran the
-tile's sign-off and the top's early run, and the top's whole sign-off ran
-on that build as `make signoff-top`.
-The tile's run ended SIGNOFF FAIL on the record check alone, and a run
-with `--record` on the same database ends SIGNOFF OPEN with 22 checks
-passed and setup, hold, clock and data slew open (setup -175.1 ps, hold
--16.8 ps).
-The top's routed database now goes through a threshold-voltage ECO, which
-changes no wire; its run passes 20 checks and is open on setup (-140.5 ps),
-hold (-61.6 ps in func, -119.4 ps in shift), clock and data slew, IR drop,
-routing rules, DRC and LVS shorts, since the detailed route stops after
-its second pass with 30,373 violations and the global route overflows.
-That run ended SIGNOFF FAIL on the record check, since setup had moved
-from the recorded figure, which a run of the slack check with `--record`
-then renewed.
-Flat timing on the same build gives -175.1 ps setup, the tile's own path,
-and hold -61.6 ps in func and -165.8 ps in shift.
+`make signoff` has been run through without a stop from a clean checkout
+on commit 0d9c705 (record sch_top third build): it rebuilt both levels to
+GDS and ran the tile's sign-off, the top's early run and the top's whole
+sign-off.
+The tile's run ends SIGNOFF OPEN with 23 checks passed and setup, hold,
+clock and data slew open (setup -175.1 ps, hold -16.8 ps).
+The top's routed database goes through a threshold-voltage ECO, which
+changes no wire; its run passes 20 checks and ended SIGNOFF FAIL on the
+record check alone, since its figures had moved, and is open on setup
+(-230.4 ps), hold (-17.4 ps at FF in both modes), clock and data slew, IR
+drop, routing rules, DRC and LVS shorts.
+The global route overflows on 38,492 gcells, and the detailed route stops
+after its third pass with 66,796 violations, which leaves 51,481 routing
+rule violations and 709 shorts.
+A run of the slack check with `--record` then renewed the top's timing and
+power figures; its cell area and wire length in `runs/signoff.csv` are
+those of an earlier build.
+Against the build before (commit 8cfd25a, record sch_top from a clean
+checkout), the top's scan ports are now buffered and `scan_en` is timed in
+the flow, which closed hold in shift at SS (-119.4 ps before) and the port
+buffer item, while setup, routing and DRC came out worse on a longer clock
+tree and a more congested route.
+Flat timing on the same build gives -196.6 ps setup, hold -19.9 ps in func
+and -22.0 ps in shift.
 The project's scan, four-state and BIST simulations pass on the final
 netlists of both levels.
 What is open is listed in `signoff/pending` and in the table below.
-The layout figures come from the flow scripts of commit 8cfd25a, on the RTL
+The layout figures come from the flow scripts of commit 0d9c705, on the RTL
 of commit 458e5fb; each names its record in `runs/`.
 
 ![sch_tile final layout](runs/sch_tile_final.png)
@@ -54,22 +60,22 @@ of commit 458e5fb; each names its record in `runs/`.
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
 | Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
-| SLVT share | at most 35% of cells | tile 8.4% placed, 7.3% final; top 12.7% placed, 15.4% final after the ECO | tile placement; make measure-final, record: sch_top from a clean checkout |
-| Static IR at 1.25 times peak power, top share | 2.0% | 3.73% VDD, 4.44% VSS on the final database, worst at the counter macros and the west edge (open); 1.57% and 1.48% grid-only with estimated currents | record: sch_top from a clean checkout; record: sch_top grid-only IR before placement |
+| SLVT share | at most 35% of cells | tile 8.4% placed, 7.3% final; top 12.7% placed, 16.9% final after the ECO | tile placement; make measure-final, record: sch_top third build |
+| Static IR at 1.25 times peak power, top share | 2.0% | 3.74% VDD, 4.14% VSS on the final database, worst at the counter macros on the west edge (open); 1.57% and 1.48% grid-only with estimated currents | record: sch_top third build; record: sch_top grid-only IR before placement |
 | Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top global route | no overflow | 23,620 gcells overflowed, setup -256.9 ps and hold -65.4 ps estimated (open) | record: sch_top from a clean checkout |
+| Top global route | no overflow | 38,492 gcells overflowed, setup -425.1 ps and hold -23.4 ps estimated (open) | record: sch_top third build |
 | Tile timing, routed and extracted | sign-off slack | setup -175.1 ps at SS, hold -16.8 ps at FF (open) | record: sch_tile final database, build from a clean checkout |
 | Tile clock and data slew | 60 ps clock, 320 ps data | 184.3 ps clock at TT, 452.8 ps data at SS (open) | record: sch_tile final database, build from a clean checkout |
 | Tile port register clock skew | 50 ps from the mean | 85.1 ps at SS (open) | record: sch_tile final database, build from a clean checkout |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | GDS streamed; 30,066 routing rule violations and 815 shorts traced in the GDS after two detailed-route passes (open) | record: sch_top from a clean checkout |
-| Top timing after the clock tree | hold met | setup -44.7 ps on 3 endpoints, hold met to its 15 ps margin, placement parasitics | record: sch_top from a clean checkout |
-| Top timing, routed and extracted | sign-off slack | setup -140.5 ps at SS after the ECO, hold -61.6 ps at FF in func and -119.4 ps at SS in shift (open) | record: sch_top from a clean checkout; record: sch_top threshold-voltage ECO |
-| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 94.4 ps clock slew at TT on 41 pins, one port register 59.8 ps from the mean at FF (open) | record: sch_top from a clean checkout |
-| Flat timing, both modes | sign-off slack | setup -175.1 ps at SS, hold -61.6 ps at FF in func and -165.8 ps at SS in shift, on the final netlists and SPEF of both levels from a clean checkout (open) | record: sch_top flat timing, build from a clean checkout |
+| Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
+| Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
+| Top timing, routed and extracted | sign-off slack | setup -230.4 ps at SS after the ECO, hold -17.4 ps at FF in both modes, hold at SS met (open) | record: sch_top third build; record: sch_top threshold-voltage ECO |
+| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 114.6 ps clock slew at TT on 47 pins (open), port registers met | record: sch_top third build |
+| Flat timing, both modes | sign-off slack | setup -196.6 ps at SS, hold -19.9 ps at FF in func and -22.0 ps in shift, -1.8 ps at SS, on the final netlists and SPEF of both levels from a clean checkout (open) | record: sch_top third build |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
