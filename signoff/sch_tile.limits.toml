@@ -20,3 +20,7 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"        # outline at RTL freeze: 185.922 x 53.19 um, 58% utilisation of the synthesised tile
+max = 9889.2

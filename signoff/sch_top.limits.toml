@@ -43,3 +43,7 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_match"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"        # bounding box of the notched outline at RTL freeze: 610.2 x 305.1 um
+max = 186173
