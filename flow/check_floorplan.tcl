@@ -58,12 +58,192 @@ proc core_area {block} {
   return [expr {[um [$core dx]] * [um [$core dy]]}]
 }
 
+proc finish {} {
+  upvar #0 passed passed failed failed
+  puts "floorplan check: $passed passed, $failed failed"
+  exit [expr {$failed > 0 || $passed == 0}]
+}
+
+proc examples {items} {
+  if {![llength $items]} {
+    return ""
+  }
+  set more [expr {[llength $items] > 5 ? " and [expr {[llength $items] - 5}] more" : ""}]
+  return ": [join [lrange $items 0 4] {, }]$more"
+}
+
 source flow/lib/scan.tcl
 
 read_db [setting CHECK_DB]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set ::dbu [$block getDbUnitsPerMicron]
+
+# pin order
+# The order document lists every signal port by edge, in order, with its
+# layer and its span along the edge, as written from the floorplan database.
+# CHECK_SCOPE=pins stops the check after this part, for a level that has no
+# utilisation or scan settings of its own.
+set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "all"}]
+if {$scope ni {all pins}} {
+  error "check: CHECK_SCOPE is $scope, not all or pins"
+}
+if {[info exists ::env(PIN_ORDER_DOC)] || $scope eq "pins"} {
+  set marker ".. generated pin order of [$block getName]"
+  set stream [open [setting PIN_ORDER_DOC]]
+  set in_section 0
+  set edge ""
+  set order [dict create]
+  set documented [dict create]
+  set doubled {}
+  set unparsed {}
+  while {[gets $stream line] >= 0} {
+    if {$line eq $marker} {
+      set in_section 1
+      continue
+    }
+    if {!$in_section} {
+      continue
+    }
+    if {[regexp {^\.\. csv-table::} $line]} {
+      set edge ""
+      if {[regexp {^\.\. csv-table:: (West|East|South|North) edge} $line -> heading]} {
+        set edge [string tolower $heading]
+      } else {
+        lappend unparsed $line
+      }
+      continue
+    }
+    if {[string match "..*" $line] || ($line ne "" && ![string match "   *" $line])} {
+      set edge ""
+      continue
+    }
+    if {$edge eq "" || $line eq "" || [string match "   :*" $line]} {
+      continue
+    }
+    if {![regexp {^   ``([^`]+)``, (in|out|inout), (\w+), ([0-9.]+) to ([0-9.]+)$} $line \
+        -> name direction layer low high]} {
+      lappend unparsed [string trim $line]
+      continue
+    }
+    if {[dict exists $documented $name]} {
+      lappend doubled $name
+    }
+    dict set documented $name [list $edge $direction $layer [expr {round($low * $::dbu)}] \
+      [expr {round($high * $::dbu)}]]
+    dict lappend order $edge $name
+  }
+  close $stream
+  set marker_note [expr {$in_section ? "" : ", which has no line '$marker'"}]
+
+  # placed pins
+  set die [$block getDieArea]
+  set placed [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      lappend boxes {*}[$bpin getBoxes]
+    }
+    set direction [dict get {INPUT in OUTPUT out INOUT inout} [$bterm getIoType]]
+    if {[llength $boxes] != 1} {
+      dict set placed [$bterm getName] [list "[llength $boxes] shapes" $direction "" 0 0]
+      continue
+    }
+    set box [lindex $boxes 0]
+    set on {}
+    if {[$box xMin] == [$die xMin]} { lappend on west }
+    if {[$box xMax] == [$die xMax]} { lappend on east }
+    if {[$box yMin] == [$die yMin]} { lappend on south }
+    if {[$box yMax] == [$die yMax]} { lappend on north }
+    set side [expr {[llength $on] == 1 ? [lindex $on 0] : "no edge"}]
+    if {$side in {west east}} {
+      set span [list [$box yMin] [$box yMax]]
+    } else {
+      set span [list [$box xMin] [$box xMax]]
+    }
+    dict set placed [$bterm getName] [list $side $direction [[$box getTechLayer] getName] {*}$span]
+  }
+
+  # every port listed once, with its direction
+  set unlisted {}
+  set turned {}
+  dict for {name pin} $placed {
+    if {![dict exists $documented $name]} {
+      lappend unlisted $name
+    } elseif {[lindex $pin 1] ne [lindex [dict get $documented $name] 1]} {
+      lappend turned $name
+    }
+  }
+  set absent {}
+  foreach name [dict keys $documented] {
+    if {![dict exists $placed $name]} {
+      lappend absent $name
+    }
+  }
+  set faults [concat [lmap name $unlisted {string cat $name " unlisted"}] \
+    [lmap name $absent {string cat $name " not in the design"}] \
+    [lmap name $doubled {string cat $name " listed twice"}] \
+    [lmap name $turned {string cat $name " of another direction"}] \
+    [lmap text $unparsed {string cat "unparsed line '" $text "'"}]]
+  result [expr {[dict size $documented] && ![llength $faults]}] pin_order_ports \
+    "[dict size $placed] signal ports, [dict size $documented] in [setting PIN_ORDER_DOC]$marker_note[examples $faults]"
+
+  # edge and layer
+  set wrong {}
+  set spans {}
+  set compared 0
+  dict for {name pin} $placed {
+    if {![dict exists $documented $name]} {
+      continue
+    }
+    incr compared
+    lassign $pin side direction layer low high
+    lassign [dict get $documented $name] want_side want_direction want_layer want_low want_high
+    if {$side ne $want_side || $layer ne $want_layer} {
+      lappend wrong "$name on $side $layer"
+    }
+    if {$low != $want_low || $high != $want_high} {
+      lappend spans [format "%s at %.3f to %.3f, listed %.3f to %.3f" $name [um $low] [um $high] \
+        [um $want_low] [um $want_high]]
+    }
+  }
+  result [expr {$compared && ![llength $wrong]}] pin_order_edges \
+    "[expr {$compared - [llength $wrong]}] of $compared ports on their listed edge and layer[examples $wrong]"
+
+  # order along each edge
+  set sequence {}
+  foreach side {west east south north} {
+    set along {}
+    dict for {name pin} $placed {
+      if {[lindex $pin 0] eq $side} {
+        lappend along [list [lindex $pin 3] $name]
+      }
+    }
+    set found [lmap item [lsort -integer -index 0 $along] {lindex $item 1}]
+    set wanted [expr {[dict exists $order $side] ? [dict get $order $side] : {}}]
+    for {set i 0} {$i < max([llength $found], [llength $wanted])} {incr i} {
+      if {[lindex $found $i] ne [lindex $wanted $i]} {
+        set here [expr {[lindex $found $i] eq "" ? "nothing" : [lindex $found $i]}]
+        set there [expr {[lindex $wanted $i] eq "" ? "nothing" : [lindex $wanted $i]}]
+        lappend sequence "$side pin [expr {$i + 1}] is $here where the list has $there"
+        break
+      }
+    }
+  }
+  result [expr {$compared && ![llength $sequence]}] pin_order_sequence \
+    "[expr {4 - [llength $sequence]}] of 4 edges in the listed order[examples $sequence]"
+
+  # span along the edge
+  result [expr {$compared && ![llength $spans]}] pin_order_spans \
+    "[expr {$compared - [llength $spans]}] of $compared pins at their listed span[examples $spans]"
+
+  if {$scope eq "pins"} {
+    finish
+  }
+}
 
 # utilisation
 set floorplan_db [odb::dbDatabase_create]
@@ -279,5 +459,4 @@ if {[catch {scan_trace $chains [setting SCAN_IN_PATTERN] [setting SCAN_OUT_PATTE
   result [expr {$longest - $shortest <= 1}] scan_balance "lengths [join $lengths {, }]"
 }
 
-puts "floorplan check: $passed passed, $failed failed"
-exit [expr {$failed > 0}]
+finish

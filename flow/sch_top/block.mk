@@ -94,3 +94,22 @@ top-clean:
 top-cts-netlist: top-cts
 	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/netlist.tcl RUN_LOG_NAME_STEM=cts_netlist
 	grep -q '^netlist: done' $(TOP_LOGS)/cts_netlist.log
+
+# pin order of the top
+# The generator rewrites the generated section of the pin order document
+# from the floorplan database, and the check holds the placed pins to it.
+.PHONY: top-pin-order top-check test-check-pins
+top-pin-order: top-floorplan
+	PIN_ORDER_DB=$(TOP_RESULTS)/2_floorplan.odb PIN_ORDER_DOC=doc/pin_order.rst \
+		taskset -c $(TOP_CPUS) openroad -no_init -exit flow/pin_order.tcl
+
+top-check: $(TOP_WORK)/reports/pin_check.log
+
+$(TOP_WORK)/reports/pin_check.log: top-floorplan
+	@mkdir -p $(@D)
+	CHECK_DB=$(TOP_RESULTS)/2_floorplan.odb CHECK_SCOPE=pins PIN_ORDER_DOC=doc/pin_order.rst \
+		taskset -c $(TOP_CPUS) openroad -no_init -exit flow/check_floorplan.tcl > $@.tmp
+	mv $@.tmp $@
+
+test-check-pins: top-floorplan
+	bash tests/check_floorplan/pins.sh $(TOP_RESULTS)/2_floorplan.odb

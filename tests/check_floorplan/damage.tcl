@@ -38,6 +38,28 @@ switch $::env(DAMAGE) {
     $out disconnect
     $out connect $head_out
   }
+  pin_moved {
+    # clk moves two M5 tracks east and stays between its neighbours
+    set bpin [lindex [[$block findBTerm clk] getBPins] 0]
+    set box [lindex [$bpin getBoxes] 0]
+    set layer [$box getTechLayer]
+    set shape [list [expr {[$box xMin] + 96}] [$box yMin] [expr {[$box xMax] + 96}] [$box yMax]]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $bpin $layer {*}$shape
+  }
+  pin_swapped {
+    set first [lindex [[$block findBTerm {arr_data[5]}] getBPins] 0]
+    set second [lindex [[$block findBTerm {arr_data[6]}] getBPins] 0]
+    set first_box [lindex [$first getBoxes] 0]
+    set second_box [lindex [$second getBoxes] 0]
+    set layer [$first_box getTechLayer]
+    set first_shape [list [$first_box xMin] [$first_box yMin] [$first_box xMax] [$first_box yMax]]
+    set second_shape [list [$second_box xMin] [$second_box yMin] [$second_box xMax] [$second_box yMax]]
+    odb::dbBox_destroy $first_box
+    odb::dbBox_destroy $second_box
+    odb::dbBox_create $first $layer {*}$second_shape
+    odb::dbBox_create $second $layer {*}$first_shape
+  }
   default {
     error "damage: unknown kind $::env(DAMAGE)"
   }

@@ -1,0 +1,643 @@
+Gomeisa-SCH integration notes
+=============================
+
+Gomeisa-SCH is the crossbar-plane scheduler of a 32-port switch fabric
+element, built in ASAP7 at 1.0 GHz.
+It is delivered as one hard block, ``sch_top``, which holds eight hardened
+``sch_tile`` partitions, ten ``fakeregfile_32x46`` counter macros and the
+top's own logic.
+These notes give what a chip integration team needs to place, supply, clock,
+time and test the block.
+The ports, the link protocols and the registers are specified in the
+interface specification (Gomeisa-SCH interface), and the pin positions in
+the pin order document (Pin order, section Top).
+
+The block is not signed off.
+The open items are listed at the end, each with its figure and the run that
+measured it, as the run table names it.
+
+Outline
+-------
+
+The outline is a rectangle of 610.2 x 305.1 um with its north-east quarter
+notched out, x > 305.1 um and y > 152.55 um, for the neighbouring plane's
+link-layer block.
+The die is the L-shaped polygon of 139,629.02 um2, and its bounding box is
+186,172.02 um2 (top third build with the ECO, sign-off run).
+The notch has no rows and no straps, and the global router gives it no
+capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - origin
+     - south-west corner of the outline, at (0, 0)
+   * - outline corners (um)
+     - (0, 0), (610.2, 0), (610.2, 152.55), (305.1, 152.55), (305.1, 305.1),
+       (0, 305.1)
+   * - signal routing
+     - M2 to M7
+   * - power routing
+     - rails on M1 and M2, straps on M5 to M9, with M8 and M9 over the
+       whole outline
+   * - signal pins
+     - 465, on the west (arrival link), east (grant link, below the notch)
+       and south (clock, reset and test) edges, on M5 and M6
+   * - supply pins
+     - M9
+
+The block uses every routing layer over its outline, M2 to M7 for its
+signals and M8 and M9 for its straps, so chip-level wires are routed around
+it.
+The pin order document lists every signal pin with its edge, layer and
+span, from the floorplan database, and the floorplan check holds the placed
+pins to it.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with no power switch and no second
+domain.
+Supply enters from bumps on a 50 um lattice over the outline, VDD and VSS
+alternating in both directions.
+Bump centres lie at x = 30.1 + 50i and y = 27.55 + 50j um, and each bump
+has a 16 um pad.
+The lattice is aligned so that no pad straddles the notch's edges, and the
+lattice points over the notch belong to the neighbouring block.
+That leaves 54 bumps for this block, 27 VDD and 27 VSS.
+
+.. list-table:: Bump map, north row first
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - y (um)
+     - x = 30.1
+     - 80.1
+     - 130.1
+     - 180.1
+     - 230.1
+     - 280.1
+     - 330.1
+     - 380.1
+     - 430.1
+     - 480.1
+     - 530.1
+     - 580.1
+   * - 277.55
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+   * - 227.55
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+   * - 177.55
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+     - notch
+   * - 127.55
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+   * - 77.55
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+   * - 27.55
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+     - VDD
+     - VSS
+
+The block's supply pins are the lengths of its M9 straps that lie under the
+pads, three straps of the pad's own net under each pad and 81 pins for each
+net.
+The M9 straps of each net lie on a 5.0 um pitch, VDD offset 1.25 um west
+of the bump columns and VSS 1.25 um east, so every pad covers three straps
+of its own net at the same offsets, and a net is fed only where its own pads
+are.
+
+The specification limits static drop to 3% per rail at 1.25 times peak
+power, shared as 2.0% for the top, from the bumps to the tile pins and the
+top's cells, and 0.4% inside the tile.
+Peak power is that of the sustained run with every port at full uniform
+load and every engine busy, with each counter macro taken as 2 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power at the workload's activity
+     - 235.09 mW
+     - top third build with the ECO, sign-off run
+   * - static drop, top share
+     - 3.74% on VDD (26.2 mV at ``u_voq_ctr.u_ram9``), 4.14% on VSS
+       (29.0 mV at ``u_voq_ctr.u_ram0``), against 2.0%
+     - top third build with the ECO, sign-off run
+   * - static drop of the grid alone, estimated currents
+     - 1.57% on VDD, 1.48% on VSS
+     - top grid-only IR, measured tile
+
+Corners
+-------
+
+The block is timed at the kit's three corners in both modes.
+The specification sets setup at SS and hold at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Supply
+     - Temperature
+     - Use
+   * - SS
+     - 0.63 V
+     - 100 C
+     - setup and hold
+   * - TT
+     - 0.70 V
+     - 25 C
+     - clock slew, power, and the supply of the static drop figures
+   * - FF
+     - 0.77 V
+     - 0 C
+     - hold
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode
+     - Period
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - ``clk``, south edge
+     - functional
+     - 1.000 ns
+     - 30 ps and 8 ps
+   * - ``scan_clk``
+     - ``scan_clk``, south edge
+     - scan shift
+     - 10.000 ns
+     - 30 ps and 8 ps
+
+``scan_clk`` is asynchronous to ``clk``.
+One clock multiplexer at the root (``clk_mux``) selects ``scan_clk`` for
+every register of the top and the tiles when ``test_mode`` is 1, and ``clk``
+when it is 0.
+The tiles take the selected clock on their own ``clk`` pins.
+Clock gates with their test enable on ``scan_en`` gate the tiles' state
+registers and the top's pipeline groups.
+The constraints derate cells and nets by 5% early and late, and the counter
+macros by 10%, since the kit gives them only a typical view.
+
+Port budgets are counted from the mean clock arrival at the block's
+registers, so chip-level timing of the links must include that arrival,
+which is the block's insertion delay.
+The sign-off times each budget against the register whose arrival is
+nearest the mean.
+
+.. list-table:: Mean arrival of ``clk`` at the registers
+   :header-rows: 1
+
+   * - Corner
+     - Arrival
+     - Reference register
+   * - SS
+     - 1.144 ns
+     - ``u_voq_ctr.wb_weight[253]``
+   * - TT
+     - 0.871 ns
+     - ``u_wbus.wb_weight_a[216]``
+   * - FF
+     - 0.717 ns
+     - ``u_wbus.wb_weight_a[186]``
+
+These are the figures of the top third build with the ECO, sign-off run,
+in functional mode.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, and enters on the south
+edge.
+It is registered at the port and distributed through a root register and
+one local register in every unit and every tile, so it acts three cycles
+late.
+There is one functional clock domain, so a reset resets the whole block.
+
+Cycles after a reset are numbered from cycle 0, the third cycle after the
+first cycle in which ``rst_n`` is sampled high again.
+Transfers from the first cycle in which ``rst_n`` is sampled low are lost,
+and no port accepts a transfer during reset or in cycles -3 to -1.
+``gnt_strobe``, ``gnt_flag`` and ``gnt_data`` are 0 from the fourth cycle
+after ``rst_n`` is first sampled low through cycle 0.
+Arrival words and configuration packets are accepted from cycle 0 on, and
+the first grant word leaves in cycle 4.
+
+A reset empties the committed match, the engines, the event history, the
+pending counter write, the configuration response queue and the
+configuration registers.
+The counter macros are not written during reset.
+The counter updates of cycles 1 to 32 form a clearing pass that takes every
+stored count as 0, so arrivals accepted after reset still count and no
+count from before reset reaches a weight.
+The interface specification (section Reset) gives the complete rules.
+
+Links
+-----
+
+The arrival link enters on the west edge and the grant link leaves on the
+east edge below the notch, each as a strobe, a flag and 192 data bits on
+M6.
+A grant word leaves every 8 cycles.
+Arrival words are expected once per 8-cycle slot, at any fixed phase, and a
+word that comes sooner is dropped and counted in the ``DROPS`` register.
+A flagged word carries a configuration packet in, or a response out, only in
+a cycle without the link's strobe.
+
+.. list-table:: Port budgets outside the block
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, min and max
+     - Output delay, min and max
+   * - ``arr_strobe``, ``arr_flag``, ``arr_data``
+     - functional
+     - 0 and 450 ps
+     -
+   * - ``gnt_strobe``, ``gnt_flag``, ``gnt_data``
+     - functional
+     -
+     - 0 and 500 ps
+   * - ``rst_n``, ``scan_in``
+     - functional
+     - 0 and 450 ps
+     -
+   * - ``scan_out``
+     - functional
+     -
+     - 0 and 500 ps
+   * - every input but ``test_mode``
+     - scan shift
+     - 0 and 3.0 ns
+     -
+   * - every output
+     - scan shift
+     -
+     - 0 and 3.0 ns
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded
+with 5 fF.
+``test_mode`` is held at 0 in functional mode and at 1 in scan shift mode,
+and ``scan_en`` at 0 in functional mode, by case analysis.
+
+.. list-table:: Worst slack of the link ports in functional mode
+   :header-rows: 1
+
+   * - Link
+     - Check
+     - SS
+     - TT
+     - FF
+   * - arrival
+     - setup
+     - -230.4 ps at ``arr_data[9]``, 30 endpoints missing
+     - -32.8 ps at ``arr_data[9]``, 2 endpoints missing
+     - +71.1 ps
+   * - arrival
+     - hold
+     - +58.9 ps
+     - +24.9 ps
+     - -1.3 ps at ``arr_data[154]``
+   * - grant
+     - setup
+     - +16.0 ps at ``gnt_data[182]``
+     - +156.2 ps
+     - +222.6 ps
+   * - grant
+     - hold
+     - +137.8 ps
+     - +94.9 ps
+     - +69.3 ps at ``gnt_data[4]``
+
+These slacks come from the top third build with the ECO, sign-off run.
+The arrival link misses its budget at SS through long routed data wires
+from the west pins to ``u_arr_rx``, which timing repair does not reach
+after the global route, so the 450 ps budget does not hold on this layout.
+
+Tile port budgets
+-----------------
+
+The tiles are hard macros inside the block and have no chip-level ports.
+Their port budgets are the block's own, counted from the mean clock arrival
+at the tile's registers, and the tile is signed off against them.
+The top is timed against the tile's Liberty views, which model the tile's
+paths from its pins to its boundary registers with the tile's clock tree
+built.
+The budgets therefore bind the tile alone, and the top's own timing checks
+the other side of each boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile ports
+     - In the top
+     - Outside the tile, min and max
+     - Left to the tile
+   * - ``wb_valid``, ``wb_row``, ``wb_weight``, ``eng_start``,
+       ``seed_valid``, ``seed_data``, ``rst_n``
+     - from trunk register B (``trunk_drop`` of the pair column) across up
+       to about 450 um of M7 and the channel drop, and ``rst_n`` from the
+       top's root reset register
+     - 20 and 550 ps
+     - 420 ps to the input register
+   * - ``cand_valid``, ``cand_data``
+     - through the OR gates in the channel and at the trunk junction, about
+       500 um, to the selector's merge register
+     - 0 and 600 ps
+     - 370 ps from the output register
+   * - ``scan_en``, ``scan_in``
+     - from the block's ``scan_en`` and ``scan_in[4k+c]`` ports
+     - 20 and 550 ps in functional mode, 20 ps and 4.0 ns in scan shift
+     -
+   * - ``scan_out``
+     - to the block's ``scan_out[4k+c]`` ports
+     - 0 and 600 ps in functional mode, 0 and 4.0 ns in scan shift
+     -
+
+Flat timing of the top with its tiles checks both sides of every boundary
+at once.
+The tile's own timing and its port registers are open, as listed below.
+
+Test
+----
+
+The block has full scan in 36 chains.
+Chain c of tile k is at ``scan_in[4k+c]`` and ``scan_out[4k+c]``, and the
+top's own four chains are at bits 32 to 35.
+Every flop is a scan flop, and the kit's scan flop has only an inverting
+output, so a chain may invert its data.
+
+.. list-table:: Scan chains of the final netlists
+   :header-rows: 1
+
+   * - Chains
+     - Flops in each
+     - Inverting
+   * - 0 to 31 (tiles)
+     - 1,300
+     - no
+   * - 32 to 34 (top)
+     - 1,761
+     - yes
+   * - 35 (top)
+     - 1,762
+     - no
+
+These are the figures of the scan shift simulation that ``make sim-final``
+ran on the third build's final netlists (record: sch_top third build), which
+shifted a pattern through all 36 chains intact, 48,645 scan flops in all.
+
+In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
+ignored.
+For scan, ``test_mode`` is 1, which puts every register on ``scan_clk``.
+``scan_en`` = 1 shifts the chains, and with ``scan_en`` = 0 the registers
+capture on ``scan_clk``.
+``scan_en`` is a timed input in scan shift mode, with 3.0 ns outside the
+block, and reaches every clock gate's test enable.
+Chain contents are not specified.
+
+Built-in self-test
+------------------
+
+A march C- test of the ten counter macros is started by a configuration
+packet that writes 1 to bit 0 of the ``CONTROL`` register.
+The packet is carried on ``arr_data`` in a cycle n with ``arr_flag`` = 1 and
+``arr_strobe`` = 0, and is executed in cycle e = n + 2.
+Its response leaves on ``gnt_data`` with ``gnt_flag`` = 1 from cycle n + 4
+on, in the first cycle without ``gnt_strobe`` and without an older response.
+
+.. list-table:: Packet that starts the test
+   :header-rows: 1
+
+   * - Bits of ``arr_data``
+     - Value
+   * - 1:0
+     - 1, register write
+   * - 9:2
+     - tag, returned in the response
+   * - 15:10
+     - 0, ``CONTROL``
+   * - 47:16
+     - 1, bit 0 of ``CONTROL``
+
+The response carries the operation and tag, and status 0 (done) in bits
+11:10, or 1 (busy) when the test is already running or a counter write is
+pending, in which case the packet has no effect.
+A read of ``STATUS`` (operation 0, address 1) returns the test's state in
+bits 47:16 of its response.
+
+.. list-table:: ``STATUS``
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - test running, from cycle e + 1 to e + 385
+   * - 1
+     - test done, from cycle e + 386
+   * - 2
+     - test failed
+   * - 6:3
+     - first failing macro
+   * - 11:7
+     - first failing address
+
+While the test runs, the counter rotation is held, no weights are sent, and
+arrival words are dropped and counted in ``DROPS``.
+The engines keep running on empty steps, and the grant link keeps its
+8-cycle slots.
+The test ends with a clearing pass from cycle e + 354 to e + 385, after
+which every counter restarts from 0 with the events still in the history.
+The interface specification (sections Configuration packets, Registers and
+Test) gives the complete rules.
+``make sim-final`` ran the test on the third build's final netlists with
+clean macros, which passed, and with a bit of macro 6 stuck at 1, which was
+reported as macro 6, address 21 (record: sch_top third build).
+
+Views
+-----
+
+``make handoff`` builds the views of each level into
+``build/handoff/sch_tile/`` and ``build/handoff/sch_top/`` from the final
+databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Corners or modes
+   * - GDS
+     - the layout, the top's with the tile's inside
+     - one
+   * - LEF
+     - abstract for placement and routing
+     - one
+   * - Liberty
+     - timing model of the level
+     - SS, TT, FF
+   * - netlist
+     - the final gate-level netlist with the scan chains stitched
+     - one
+   * - SPEF
+     - extracted parasitics of the final database
+     - SS, TT, FF
+   * - SDC
+     - the constraints of each mode
+     - ``func``, ``shift``
+
+The kit has no layout for ``fakeregfile_32x46``, so the ten counter macros
+are empty in the top's GDS, and their timing rests on the kit's typical-only
+model with a 10% derate.
+The kit has one set of extraction rules, and the sign-off run of the third
+build measured the same wire capacitance, 258.09 pF, at all three corners.
+The committed constraints name their reference register for the budgets
+through the sign-off command's own SDC procedure (``at_mean_arrival``).
+
+Open items
+----------
+
+Each item below stands in the pending list of the sign-off.
+The top's last whole sign-off run (top third build with the ECO, sign-off
+run) passed 20 checks and ended SIGNOFF FAIL on the record check alone,
+since its figures had moved from the recorded ones, and is open on the
+items below.
+The tile's run in the same build ended SIGNOFF OPEN with 23 checks passed
+(record: sch_top third build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - top setup
+     - -230.4 ps at SS after the threshold-voltage ECO, 155 of 17,892
+       endpoints, worst ``arr_data[9]`` into ``u_arr_rx``
+     - top third build with the ECO, sign-off run
+   * - top hold
+     - -17.4 ps at FF in both modes (42 endpoints in func, 44 in shift),
+       worst into the write data of ``u_voq_ctr.u_ram3``, and -0.4 ps at TT
+       on one scan input
+     - top third build with the ECO, sign-off run
+   * - top clock slew
+     - 114.6 ps at TT against 60 ps on 47 of 7,045 pins
+     - top third build with the ECO, sign-off run
+   * - top data slew
+     - 0.561 ns at SS against 0.32 ns on 225 pins
+     - top third build with the ECO, sign-off run
+   * - top static drop
+     - 3.74% on VDD and 4.14% on VSS against 2.0%, at the counter macros on
+       the west edge
+     - top third build with the ECO, sign-off run
+   * - top routing
+     - 51,481 routing rule violations, left by the detailed route, which
+       stops after its third pass with 66,796 on a global route that
+       overflows on 38,492 gcells
+     - top third build with the ECO, sign-off run, and top third build,
+       global route
+   * - top DRC
+     - width, spacing and no-bend rules on M3 to M7 in the 385 windows that
+       the deck judged, among them 2,878 of M4.S.2, 1,294 of M5.S.2, 986 of
+       M4.AUX.3 and 786 of M4.S.1
+     - top third build with the ECO, sign-off run
+   * - top LVS
+     - 709 shorts, VDD to VSS among them
+     - top third build with the ECO, sign-off run
+   * - tile setup and hold
+     - -175.1 ps at SS (1,287 of 10,428 endpoints), -16.8 ps at FF
+       (141 endpoints)
+     - tile from a clean checkout, sign-off run
+   * - tile clocks
+     - clock slew 184.3 ps at TT against 60 ps on 9 of 5,200 pins, and
+       port registers up to 85.1 ps from the mean arrival at SS against
+       50 ps (197 of 601)
+     - tile from a clean checkout, sign-off run
+   * - tile data slew
+     - 0.453 ns at SS against 0.32 ns on 95 pins
+     - tile from a clean checkout, sign-off run
+   * - flat timing
+     - setup -196.6 ps at SS in func with 10,435 endpoints missing, hold
+       -19.9 ps at FF in func and -22.0 ps in shift, -1.8 ps at SS on one
+       endpoint
+     - flat timing, third build
+
+The routing, DRC and LVS items follow from the overflow of the top's global
+route, which the next build must answer before the detailed route.
+Five mutants that survive the bench are also kept in the pending list, each
+with the reason why no port test found catches it.
