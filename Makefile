@@ -244,3 +244,5 @@ signoff-top-early: top-cts
 	@mkdir -p build/signoff
 	signoff run signoff/sch_top.toml --early $(TOP_RESULTS)/4_cts.odb --out build/signoff/sch_top_early \
 		-j $(SIGNOFF_JOBS) 2>&1 | tee build/signoff/sch_top_early.log
+
+include flow/handoff.mk

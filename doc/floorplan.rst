@@ -263,58 +263,167 @@ For a sign-off that takes source points instead, the floorplan also writes
 five points along each such strap, 3 um apart, to
 ``build/sch_top/power_sources.toml``.
 
-Straps
-~~~~~~
+Grid of each level
+~~~~~~~~~~~~~~~~~~
 
-.. list-table::
+The grid of the tile is set in ``flow/sch_tile/pdn.tcl``, with the M5 and M6
+strap sizes in ``flow/sch_tile/config.mk``, and the grid of the top in
+``flow/sch_top/pdn.tcl``, which places the M8 and M9 straps from the bump
+lattice of ``flow/sch_top/geometry.tcl``.
+The widths, pitches and first offsets below are the values set in those
+scripts, and the second net's offset follows from the spacing set there.
+An offset runs from the lower left corner of the core to the centre of the
+net's first strap, as pdngen measures it, and for the counter macros' grid
+from the west edge of the macro.
+
+.. list-table:: Straps
    :header-rows: 1
 
-   * - Layer
+   * - Level
+     - Layer
      - Direction
      - Width (um)
-     - Pitch of a VDD-VSS pair (um)
+     - Pitch (um)
+     - Offset of VDD, VSS (um)
      - Region
-   * - M1, M2
+   * - ``sch_tile``
+     - M1, M2
      - horizontal rails
      - 0.018
      - 0.54
-     - the top's rows
-   * - M5
+     - 0.27, 0
+     - the tile's rows
+   * - ``sch_tile``
+     - M5
      - vertical
      - 0.12
-     - 5.4
-     - the top's own regions
-   * - M5
-     - vertical
-     - 0.12
-     - 1.08
-     - over the counter macros, onto their M4 pins
-   * - M6
+     - 1.8
+     - 0.492, 0.3
+     - whole core
+   * - ``sch_tile``
+     - M6
      - horizontal
      - 0.288
      - 5.4
+     - 0.897, 0.513
+     - whole core, the tile's supply pins
+   * - ``sch_top``
+     - M1, M2
+     - horizontal rails
+     - 0.018
+     - 0.54
+     - 0.27, 0
+     - the top's rows
+   * - ``sch_top``
+     - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - 0.3, 0.492
      - the top's own regions
-   * - M7
+   * - ``sch_top``
+     - M5
+     - vertical
+     - 0.12
+     - 1.08
+     - 0.492, 0.3
+     - over the counter macros, onto their M4 pins
+   * - ``sch_top``
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.513, 0.897
+     - the top's own regions
+   * - ``sch_top``
+     - M7
      - vertical
      - 0.544
      - 5.4
+     - 1.0, 3.7
      - whole outline, landing on the tiles' M6 pins
-   * - M8
+   * - ``sch_top``
+     - M8
      - horizontal
      - 1.6
      - 5.0
+     - 0.76, 3.26
      - whole outline
-   * - M9
+   * - ``sch_top``
+     - M9
      - vertical
      - 1.6
      - 5.0
-     - whole outline
+     - 3.31, 5.81
+     - whole outline, the top's supply pins under the pads
 
+The pitch is that of one net, and the other net's straps lie between, at
+the second offset.
 The M8 and M9 pitch divides the bump pitch, so every pad covers three straps
 of its own net at the same offsets: VDD centres lie 1.25 um west (M9) and
 south (M8) of the bump centre and VSS centres 1.25 um east and north.
-V6 and V7 cuts are placed at a pitch of 0.078 um and V8 cuts at 0.114 um,
-since the default arrays break the cut spacing rules.
+The tile's supply pins are its ten M6 straps of each net, across the whole
+core, which the top's M7 straps cross over every tile.
+
+pdngen builds the via arrays from the layers that each script connects.
+The top's V6 and V8 arrays are given the cut pitches below, since the
+default arrays break the cut spacing rules.
+
+.. list-table:: Via arrays
+   :header-rows: 1
+
+   * - Levels
+     - Layers
+     - Cuts in an array
+     - Cut size (um)
+     - Cut pitch (um)
+   * - both
+     - M1 to M2
+     - one row along the rail
+     - 0.018
+     - 0.036
+   * - both
+     - M2 to M5, stacked
+     - 1 x 3 (V2), 1 x 2 (V3), 1 x 2 (V4)
+     - 0.018, 0.018 x 0.024, 0.024
+     - 0.036, 0.052, 0.058
+   * - both
+     - M5 to M6
+     - 1 x 2
+     - 0.024 x 0.288
+     - 0.058
+   * - ``sch_top``
+     - M6 to M7, also onto the tiles' pins
+     - 4 x 7
+     - 0.032
+     - 0.078
+   * - ``sch_top``
+     - M7 to M8
+     - 21 x 7
+     - 0.032
+     - 0.078
+   * - ``sch_top``
+     - M8 to M9
+     - 14 x 14
+     - 0.04
+     - 0.114
+
+``make handoff`` writes the grid of each level, as it stands in the final
+database, to ``build/handoff/sch_tile/sch_tile_grid.json`` and
+``build/handoff/sch_top/sch_top_grid.json``.
+Each file lists, for every strap layer and net, the count, the offset and
+the pitches between neighbouring straps with how often each occurs, then
+every via array with its count, and the shapes of the supply pins.
+The top's file adds its bumps, from the floorplan geometry, with the supply
+pins under each pad, and the source points from
+``build/sch_top/power_sources.toml``.
+The files written from the final databases of the build from a clean
+checkout (record: sch_top third build) give the offsets, pitches and arrays
+in the tables above.
+They count 1,030 M5 to M6 arrays of each net in a tile, and in the top
+between 4,874 and 5,430 arrays of each net on each of V6, V7 and V8.
+The top's straps stop at the tiles, the macros' halos and the notch, so its
+M5, M6 and M7 lists also hold a few other pitches.
 
 IR budget
 ~~~~~~~~~
