@@ -26,7 +26,7 @@ MEASURE = build/measure
 SIM_CPUS ?=
 SIM_TASKSET = $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
 SIM_FINAL_BOTH = --netlist $(FINAL_TOP_DB) --tile-netlist $(FINAL_TILE_DB)
-SIM_FINAL_RUNS = fourstate bist scan_top scan_tile
+SIM_FINAL_RUNS = fourstate bist clearing scan_top scan_tile
 
 .PHONY: sim-final sim-final-databases $(SIM_FINAL_RUNS:%=sim-final-%) measure-final
 
@@ -60,8 +60,13 @@ sim-final-databases:
 sim-final-fourstate: sim-final-databases
 	$(call sim_final_run,fourstate,tests/fourstate/run.py $(SIM_FINAL_BOTH))
 
+# The BIST runs once on clean macros and once with a stuck cell in each of the
+# ten macros, and the clearing run follows a failed test onto the grant link.
 sim-final-bist: sim-final-databases
-	$(call sim_final_run,bist,tests/bist/run.py $(SIM_FINAL_BOTH))
+	$(call sim_final_run,bist,tests/bist/run.py --every-macro $(SIM_FINAL_BOTH))
+
+sim-final-clearing: sim-final-databases
+	$(call sim_final_run,clearing,tests/bist/run.py --clearing $(SIM_FINAL_BOTH))
 
 # The top's run shifts through its 36 scan ports, which are the four chains
 # of every tile and the top's own four, and the tile's run through its four.

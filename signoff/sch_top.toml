@@ -30,3 +30,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched by location after global placement"
+
+[[extra_bench]]
+top = "clearing_tb"
+files = ["tests/bist/fakeregfile_32x46_stuck.v", "tests/bist/clearing_tb.sv"]
+plusargs = { failing_cell_6_21 = "+stuck_instance=u_ram6.u_macro +stuck_address=21 +stuck_bit=13 +stuck_value=1", failing_cell_0_0 = "+stuck_instance=u_ram0.u_macro +stuck_address=0 +stuck_bit=0 +stuck_value=1", failing_cell_9_31 = "+stuck_instance=u_ram9.u_macro +stuck_address=31 +stuck_bit=33 +stuck_value=1" }

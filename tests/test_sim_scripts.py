@@ -147,6 +147,51 @@ def test_bist_fails_on_a_wrong_failing_address():
     assert last_line(result, "BIST").startswith("BIST FAIL")
 
 
+def test_bist_every_macro_passes():
+    result = run("bist/run.py", "bist_every_macro", "--every-macro")
+    assert result.returncode == 0
+    passed = [line for line in result.stdout.splitlines() if line.startswith("BIST PASS")]
+    assert len(passed) == 11
+    for macro in range(10):
+        assert any(f"failed macro {macro} address" in line for line in passed)
+
+
+def test_bist_every_macro_fails_when_macro_9_is_not_compared():
+    mbist = scratch_copy("rtl/top/mbist.sv", "bist_nine_macros", "      for (int m = 0; m < 10; m++)\n",
+                         "      for (int m = 0; m < 9; m++)\n")
+    result = run("bist/run.py", "bist_nine_macros", "--replace", str(mbist), "--every-macro")
+    assert result.returncode == 1
+    failed = [line for line in result.stdout.splitlines() if line.startswith("BIST FAIL")]
+    assert len(failed) == 1 and "macro 9 address 0 bit 40 stuck at 1" in failed[0]
+
+
+# clearing pass after a failed test
+
+def test_committed_stuck_model_is_current():
+    out = SCRATCH / "stuck_model" / "fakeregfile_32x46_stuck.v"
+    result = run("bist/run.py", "stuck_model", "--write-model", str(out))
+    assert result.returncode == 0
+    assert out.read_text() == (ROOT / "tests" / "bist" / "fakeregfile_32x46_stuck.v").read_text()
+
+
+def test_clearing_passes():
+    result = run("bist/run.py", "clearing", "--clearing")
+    assert result.returncode == 0
+    passed = [line for line in result.stdout.splitlines() if line.startswith("BIST PASS (clearing pass")]
+    assert len(passed) == 3
+    assert "the first grant in cycle 420, STATUS failed macro 6 address 21" in passed[0]
+
+
+def test_clearing_fails_when_the_pass_reads_the_macros():
+    mbist = scratch_copy("rtl/top/mbist.sv", "clearing_reads", "        bist_clear <= 1'b1;\n",
+                         "        bist_clear <= 1'b0;\n")
+    result = run("bist/run.py", "clearing_reads", "--replace", str(mbist), "--clearing")
+    assert result.returncode == 1
+    assert "cycle 388: grant word 000000000000000035000000000000000000000000000000 before the first read of row 21" \
+        in result.stdout
+    assert len([line for line in result.stdout.splitlines() if line.startswith("BIST FAIL (clearing pass")]) == 3
+
+
 # scan shift
 
 STAGE = """module \\stage$sch_tile (clk, scan_en, data, scan_in, scan_out);
@@ -414,7 +459,7 @@ def test_final_targets_fail_on_a_missing_database(target, message):
 
 def test_sim_final_records_every_run():
     # Only the tile's scan run can pass on the small netlists, and the target
-    # still makes the other three runs and fails.
+    # still makes the other four runs and fails.
     top, _ = small_top("final_small", reset=True)
     tile = small_tile("final_small")
     work = SCRATCH / "final_small" / "sim"
@@ -425,9 +470,9 @@ def test_sim_final_records_every_run():
     print(result.stderr[-2000:])
     assert result.returncode != 0
     verdicts = (work / "verdicts.txt").read_text()
-    for name in ("fourstate", "bist", "scan_top"):
+    for name in ("fourstate", "bist", "clearing", "scan_top"):
         assert f"{name}: exit 1" in verdicts
         assert (work / f"{name}.log").is_file()
     assert "scan_tile: exit 0" in verdicts
     assert "scan_tile: SCAN PASS: sch_tile, 4 chains of 3 to 6 flops" in verdicts
-    assert "sim-final: 1 of 4 runs passed" in verdicts
+    assert "sim-final: 1 of 5 runs passed" in verdicts
