@@ -160,3 +160,76 @@ covers it.
      - medium
      - R is fixed at 4.
      - Bench runs over many windows; the cycle plan of the engine window.
+
+Top clock distribution
+----------------------
+
+The top's clock distribution was changed after the third build, from the
+tree builder's own tree under a root in the north region to a trunk built
+from the floorplan (floorplan document, Clock distribution).
+The changed plan was read against the requirements by a reviewer given only
+the requirements, the plan and the floorplan document, before the change
+went into a whole build.
+Two of the seven findings rested on port budgets counted from the ``clk``
+pin, and one on tiles left early, which the balance step already delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the registers at about 690 ps, a grant word leaves at about
+       740 ps after the ``clk`` pin, against 500 ps of output budget.
+     - high
+     - No change: the port budgets count from the mean clock arrival at the
+       registers, which the floorplan document now states.
+     - The top's sign-off timing of the grant ports.
+   * - K2
+     - The arrival registers, clocked at about 690 ps, see data 450 ps
+       after the ``clk`` pin and miss hold.
+     - medium
+     - No change, for the reason of K1.
+     - The top's sign-off timing of the arrival ports.
+   * - K3
+     - Registers on different taps share only the path to the root, so the
+       5% derate on about 600 ps of unshared tree costs about 60 ps at SS
+       on every path between taps.
+     - medium
+     - The delay that every register branch needs stands in one chain in
+       front of a registers' root of its own, common to both ends of every
+       path between registers.
+     - Trial clock tree of the record sch_top clock trunk.
+   * - K4
+     - Tiles 0 to 3 are clocked about 130 ps early, since chains stand only
+       in front of taps and feeds.
+     - medium
+     - No change: the balance step delays each early tile pin with the leaf
+       nets; the trial put the tiles' flops at 670 to 688 ps and the
+       registers' middle 80% at 679 to 697 ps.
+     - Trial clock tree of the record sch_top clock trunk.
+   * - K5
+     - A column's tap at the centre of registers above and below a pair of
+       tiles lands on a tile.
+     - medium
+     - A column's tap and feed are kept in the trunk. The placement of the
+       trial put all but one of 7,053 registers in the west column and the
+       trunk.
+     - Trial clock tree of the record sch_top clock trunk.
+   * - K6
+     - The counter macros' clock pins are neither tiles nor registers, and
+       their latency is not stated.
+     - low
+     - Stated: they join the nearest register's leaf net after the tree.
+     - The top's sign-off timing of the macro pins.
+   * - K7
+     - The budget's repeater delays do not add up, and the wire layer is
+       not named.
+     - low
+     - The budget is given from the trial's report, with the wire at M5's
+       resistance and capacitance, as the flow estimates clock wires.
+     - Trial clock tree of the record sch_top clock trunk.

@@ -60,7 +60,7 @@ Regions
    * - trunk
      - 27.0 to 610.2
      - 0 to 34.29
-     - ``wbus`` registers, the merged candidate bus
+     - ``wbus`` registers, the merged candidate bus, the clock root and spine
    * - channels
      - under each pair column
      - 87.48 to 99.36, 210.06 to 221.94
@@ -72,7 +72,7 @@ Regions
    * - north region
      - 212.9 to 305.1, and 27.0 to 212.9 above 275.13
      - 152.55 to 305.1
-     - ``cfg``, ``slot_seq``, clock root, reset pipeline
+     - ``cfg``, ``slot_seq``, reset pipeline
 
 Tiles
 -----
@@ -241,6 +241,127 @@ to east, which the counter unit, the west trunk, the middle of the trunk with
 the north region, and the east trunk with the selector fill in turn.
 Each chain runs so that it ends at the flop nearer its ``scan_out`` pin,
 since ``scan_out`` has the 500 ps budget of every functional output.
+
+Clock distribution
+------------------
+
+The core clock enters at the ``clk`` pin on the south edge, x = 215.1 um, and
+reaches two kinds of sinks.
+The eight tiles take it at one pin each, in the channel of their pair, and
+their own trees add 371.9 ps at SS (the slow view's clock tree path).
+The top's own registers, about 7,050, are placed in the west column and the
+trunk, the channels' drop registers among them.
+A register that talks to a tile must be clocked when the tile's flops are,
+so the top's registers are balanced to the tiles' flops, not to the tiles'
+pins.
+The counter macros' clock pins are taken off the clock before the tree is
+built and join the leaf net of the nearest register afterwards, so each
+macro is clocked with the registers around it.
+The port budgets count from the mean clock arrival at the block's
+registers, so the latency drops out of every port path.
+
+The trunk is built by ``flow/sch_top/clock_trunk.tcl`` before the tree
+builder runs, from the pins and regions that it finds in the placed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Place
+     - Drives
+   * - clock mux ``u_clk_mux``
+     - beside the ``clk`` pin, held there
+     - the root buffer
+   * - root buffer
+     - on the spine above the pin, y = 17.1 um
+     - a branch to each stop of the tiles' spine, and the registers' root
+   * - tiles' stops
+     - on the spine under each pair column's clock pins, x = 121.0, 311.3
+       and 501.5 um
+     - the column's drop
+   * - drops
+     - in the channel of the south pair, between the two clock pins
+     - the two tiles; the west drop also feeds the north-west pair through a
+       repeater in the row gap at y = 154.7 um
+   * - registers' root
+     - beside the root buffer
+     - a branch to each stop of the registers' spine
+   * - registers' stops
+     - on the spine beside the tiles' stops
+     - the column's register tap and clock-gate feed, and at the west stop
+       also the west column's
+   * - register taps
+     - at the centre of the registers that each stop serves, kept in the
+       trunk, and of the west column's
+     - the tree that the builder makes below them
+   * - clock-gate feeds
+     - at the centre of the clock gates of each region
+     - the gates' clock pins, with no tree above them
+
+Repeaters stand at equal steps of at most 120 um along every branch, first
+along y and then along x.
+Longer steps cost less delay for each micron until the wire's own delay
+equals the buffer's, which on M5 comes at about 120 um, so the trunk's cells
+are BUFx16f of the fastest flavour.
+The tree builder works only below the taps and the gates, which are given
+to it by name; the trunk's own cells are held in place and are not
+buffered again.
+Each clock gate thus passes a register one tree below the feed, as a tap
+does, rather than two trees stacked.
+
+Latency and skew budget
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The latest sinks are the east pair's flops.
+Their clock pins lie 286 um east and 76 um north of the root, which costs
+three repeaters, the stop and the drop, and the tile adds its own tree, so
+the top's registers cannot be clocked earlier than those flops without a
+skew that every path between the top and the east tiles would pay in hold
+or setup.
+The budget below is taken at SS on placement parasitics, with every clock
+wire at M5's resistance and capacitance, as the flow estimates them; it
+comes from the trial clock tree of the record sch_top clock trunk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Delay (ps)
+     - Arrival (ps)
+   * - ``clk`` pin to the mux output
+     - 34
+     - 34
+   * - root buffer, 16 um
+     - 37
+     - 71
+   * - three repeaters, 95 um apart, to the east stop
+     - 200
+     - 271
+   * - drop, 76 um, to the east pair's pins
+     - 65
+     - 336
+   * - tile's own tree
+     - 372
+     - 708
+
+The trial with the fastest flavour in the trunk reached the east pins at
+298 ps, and the latest tile's flops at 672 ps.
+The west and middle pairs' pins are reached about 100 ps sooner, and the
+register taps' trees take 150 to 200 ps, so the early branches are delayed
+to the latest tile's flops after the tree is built.
+``flow/sch_top/clock_balance.tcl`` first puts the delay that every register
+branch needs in one chain in front of the registers' root, where it is
+common to both ends of each path between registers, then one chain in front
+of each tap and clock-gate feed for the rest of the gap between the
+branch's median register and the latest tile's flops.
+It then delays each clock gate, each early tile pin and each leaf net by
+what is left.
+A chain stage adds about 18 ps, which sets the skew budget.
+Each leaf net's registers are brought to the 90th percentile of all
+registers within one stage, so that the middle 80% of the registers lie
+within 18 ps of one another and every register within 60 ps.
+A shorter tile tree shortens the whole budget by the same amount.
 
 Power grid
 ----------

@@ -138,6 +138,74 @@ proc delay_chain {iterms stages} {
     return $stages
 }
 
+# The median register arrival below a tap, or below a feed of clock gates
+# the latest of the gates' medians, found through any repeaters on the way, since a gate that runs early can still
+# be delayed on its own and one that runs late cannot be hurried.
+proc first_gates {net} {
+    set gates {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        } elseif {![is_register $inst] && ![[$inst getMaster] isBlock] && [output_net $inst] ne "NULL"} {
+            lappend gates {*}[first_gates [output_net $inst]]
+        }
+    }
+    return $gates
+}
+
+proc branch_median {inst latency} {
+    set gates [first_gates [output_net $inst]]
+    if {[llength $gates] == 0} {
+        return [percentile [load_arrivals [clock_loads [output_net $inst]] $latency] 0.5]
+    }
+    set medians {}
+    foreach gate $gates {
+        lappend medians [percentile [load_arrivals [clock_loads [output_net $gate]] $latency] 0.5]
+    }
+    return [lindex [lsort -real $medians] end]
+}
+
+# Each of the trunk's taps and clock-gate feeds, which the trunk stage
+# lists, is brought with chains of buffers from the median of its registers
+# to the latest tile's flops. The stages that every branch needs stand in
+# one chain at the registers' root, and each branch gets the rest at its
+# input. The earlier tiles are brought there with the loads below.
+proc balance_taps {root taps latency prepare refresh} {
+    set ::delay_count 0
+    set tiles {}
+    foreach load [clock_loads [clock_root]] {
+        lassign $load net iterms tile
+        if {$tile} {
+            lappend tiles [expr {[iterm_arrival [lindex $iterms 0]] + $latency}]
+        }
+    }
+    set target [lindex [lsort -real $tiles] end]
+    set needs {}
+    foreach tap $taps {
+        set inst [[ord::get_db_block] findInst $tap]
+        set median [branch_median $inst $latency]
+        set stages [expr {max(0, int(round(($target - $median) / 18.0)))}]
+        puts [format "clock balance: %s, registers at %.1f ps, tiles at %.1f ps, %d stages" \
+            [$inst getName] $median $target $stages]
+        lappend needs [list $inst $stages]
+    }
+    set shared [lindex [lsort -integer -index 1 $needs] 0 1]
+    set chains {}
+    if {$shared > 0} {
+        lappend chains [list [list [[[ord::get_db_block] findInst $root] findITerm A]] $shared]
+    }
+    foreach need $needs {
+        lassign $need inst stages
+        if {$stages > $shared} {
+            lappend chains [list [list [$inst findITerm A]] [expr {$stages - $shared}]]
+        }
+    }
+    puts "clock balance: $shared stages shared by all registers"
+    puts "clock balance: taps delayed by [insert_chains $chains $prepare $refresh] buffers"
+}
+
 # Each clock gate is first delayed by the least that the loads below it
 # need, so that its enable keeps the most setup time. Every load then gets
 # the rest, in one or more rounds, each on the arrivals that the last left,
@@ -145,7 +213,9 @@ proc delay_chain {iterms stages} {
 # step are chosen on the parasitics of the last, and the prepare and
 # refresh commands are run around their insertion.
 proc balance_loads {target latency rounds prepare refresh} {
-    set ::delay_count 0
+    if {![info exists ::delay_count]} {
+        set ::delay_count 0
+    }
     set chains {}
     foreach net [clock_nets [clock_root]] {
         foreach iterm [$net getITerms] {
@@ -197,13 +267,14 @@ proc insert_chains {chains prepare refresh} {
 
 # A clock net whose far loads sit more than 50 ps of wire from the driver
 # gets a buffer at the centre of the loads that are more than 25 ps away.
+# The trunk's nets, driven by the clock_* buffers, keep their repeaters.
 # The splits are chosen before any is made.
 proc long_net_splits {} {
     set splits {}
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach net [clock_nets [clock_root]] {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [string match clock_* [[$driver getInst] getName]]} continue
         set start [iterm_arrival $driver]
         set far {}
         set worst 0.0
