@@ -67,7 +67,7 @@ $(TILE_KEYS)/place.key: FORCE
 	$(call stage_key,$(TILE_LIBRARY) flow/sch_tile/place.tcl flow/sch_tile/place_repair.tcl,$(TILE_CONFIG),clock tree,$(TILE_DONT_USE))
 
 $(TILE_KEYS)/cts.key: FORCE
-	$(call stage_key,$(TILE_LIBRARY) flow/sch_tile/cts.tcl,$(TILE_CONFIG),global route,$(TILE_DONT_USE))
+	$(call stage_key,$(TILE_LIBRARY) flow/sch_tile/cts_pre.tcl flow/sch_tile/cts.tcl,$(TILE_CONFIG),global route,$(TILE_DONT_USE))
 
 $(TILE_KEYS)/grt.key: FORCE
 	$(call stage_key,$(TILE_LIBRARY),$(TILE_CONFIG),detailed route,$(TILE_DONT_USE))

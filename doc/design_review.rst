@@ -233,3 +233,56 @@ pin, and one on tiles left early, which the balance step already delays.
      - The budget is given from the trial's report, with the wire at M5's
        resistance and capacitance, as the flow estimates clock wires.
      - Trial clock tree of the record sch_top clock trunk.
+
+Tile clock distribution
+-----------------------
+
+The tile's clock tree was changed after the third build, from the tree
+builder's macro tree to its 28 clock gates with a tree below each, to a tree
+gated at its leaves (plan, Tile size and budgets).
+The changed plan was read against the requirements by a reviewer given only
+the requirements and the plan, before the change went into a whole build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Leaves of one register and of 24, and the BUFx4 leaves of free
+       registers, differ in load and drive, which leaves a skew that the
+       plan does not bound, on scan hops at FF and on the state recurrence
+       at SS.
+     - medium
+     - No change: the trial tree put every register between 209.0 ps
+       (mean) and 225.0 ps (latest) at SS, and the port registers within
+       15.9 ps of the mean; the clocks check of sign-off bounds it.
+     - Trial clock tree of the record sch_tile clock tree; the tile's
+       sign-off clocks check.
+   * - T2
+     - The top cannot see the tile's insertion, so a short path from the
+       trunk into a tile input misses hold at FF.
+     - medium
+     - No change: the tile's views carry its clock tree path, and the top
+       balances its registers to each tile's pin arrival plus that
+       insertion (floorplan document, Clock distribution).
+     - Flat timing of both levels.
+   * - T3
+     - The final netlist holds 473 copies of the synthesised netlist's 28
+       clock gates, which a checker that pairs cells by name cannot match.
+     - medium
+     - Checked: sign-off's equivalence check proved the clock-tree
+       database of the trial equal to the synthesised netlist (5 of 5
+       items).
+     - Sign-off equiv check on the trial clock tree.
+   * - T4
+     - A full group of 24 free registers behind a BUFx4 may break the
+       clock slew limit.
+     - low
+     - No change: the trial's worst clock slew was 36.9 ps at TT at the
+       clock tree and 47.8 ps on the global route, against 60 ps.
+     - Trial clock tree of the record sch_tile clock tree.

@@ -280,7 +280,17 @@ The rolling weight is 0 in cycle 0.
 Tile size and budgets
 ---------------------
 
-The tile holds 5,197 flops and 28 clock gates.
+The tile holds 5,197 flops and, in its RTL, 28 clock gates.
+Each gate serves one field of all 32 output slices, so its registers are
+spread over the whole tile, and the clock tree is gated at its leaves.
+The clock tree stage splits each gate's registers into groups of at most 24
+registers within 24 um, and drives each group from a copy of its gate at the
+group's centre.
+The free registers are grouped in the same way, each group behind a BUFx4.
+One balanced tree of BUFx16f runs from ``clk`` to these leaves, and nothing is
+built below them, so no leaf is delayed to meet another and no register is
+clocked apart on purpose.
+On the placed tile this gives 473 gates and 46 buffers as leaves.
 The first synthesis of the complete RTL mapped it to 5,100 um2 of cells.
 Scan flops add 379 um2 and tap cells 50 um2, and at the specification's 58%
 utilisation that needs a core of 9,532 um2.
@@ -289,8 +299,11 @@ with a core of 184.842 x 51.57 um, against the plan's first estimate of
 133 x 37 um, which held only about 2,850 um2 of cells.
 
 The tile is mapped and repaired in LVT, with SLVT for repair; RVT cells drew
-the argmax stages to -81 ps in a trial placement, so only the clock-gate
-wrapper's cell is RVT.
+the argmax stages to -81 ps in a trial placement, so the tile is mapped in
+LVT.
+The clock-gate wrapper names the RVT ICGx1, and the clock tree stage replaces
+it, and each copy of it, with the LVT ICGx5, which drives a group of 24
+registers within the clock slew limit.
 
 Every tile input has 550 ps outside the tile and a minimum of 20 ps, and every
 output 600 ps, both counted from the mean clock arrival.

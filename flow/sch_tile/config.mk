@@ -68,16 +68,18 @@ export POST_GLOBAL_PLACE_TCL = flow/sch_tile/place.tcl
 export POST_RESIZE_TCL = flow/sch_tile/place_repair.tcl
 
 # clock tree
-# The builder puts the clock gates on the macro tree and delays the free
-# registers to meet them with a chain of six delay buffers at the register
-# tree's root, which clocked them about 130 ps after the gated registers
-# they feed. Taking two, three or five of them out of the routed tile moved
-# setup from -210.9 ps to -158.6, -133.0 and -128.6 ps and hold from -10.1 ps
-# to -32.2, -55.0 and -100.7 ps, so three are taken out after the tree is
-# built, ahead of repair.
-export TILE_CLOCK_BYPASS = 3
-export TILE_EARLY_REGISTERS = in_stage4*
-export TILE_EARLY_LEVELS = 2
+# The tree is gated at its leaves (flow/sch_tile/cts_pre.tcl). Each leaf
+# drives at most TILE_CLOCK_GROUP_SIZE registers within TILE_CLOCK_GROUP_SPAN
+# um, which the LVT ICGx5 does with under 50 ps of clock slew at TT on the
+# global route. Groups of free registers get a BUFx4, whose delay is within
+# 5 ps of the gate's. A tree of BUFx16f above the leaves is about 13 ps
+# shorter than one of the stock BUFx24 (runs, sch_tile clock tree).
+export TILE_CLOCK_GROUP_SIZE = 24
+export TILE_CLOCK_GROUP_SPAN = 24
+export TILE_CLOCK_GATE = ICGx5_ASAP7_75t_L
+export TILE_CLOCK_GROUP_BUFFER = BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_L
+export PRE_CTS_TCL = flow/sch_tile/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/sch_tile/cts.tcl
 # The hold margin covers the difference between the tile alone and the
