@@ -21,10 +21,22 @@ top-synth:
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
 
-# The flow's run target pipes the log through tee, which hides the exit
-# status, so the verdict is read from the log.
+# The grid-only run draws the power that the last sign-off runs of both
+# levels measured. Its script ends with 1 on a miss, which the flow's run
+# target passes on, so that step may fail and the maps are still drawn; the
+# verdict is read from the log. The tables are removed first, so that a run
+# that stops early draws no old map.
+TOP_IR_SIGNOFF ?= build/signoff/sch_top
+TILE_IR_SIGNOFF ?= build/signoff/sch_tile
 top-ir: top-floorplan
-	$(TOP_RUN) RUN_SCRIPT=flow/sch_top/grid_ir.tcl RUN_LOG_NAME_STEM=grid_ir
+	rm -f $(TOP_WORK)/ir_VDD.csv $(TOP_WORK)/ir_VSS.csv $(TOP_LOGS)/grid_ir.log
+	-$(TOP_RUN) RUN_SCRIPT=flow/sch_top/grid_ir.tcl RUN_LOG_NAME_STEM=grid_ir \
+		TOP_SIGNOFF=$(abspath $(TOP_IR_SIGNOFF)) TILE_SIGNOFF=$(abspath $(TILE_IR_SIGNOFF))
+	for net in VDD VSS; do \
+		IR_VOLTAGES=$(TOP_WORK)/ir_$$net.csv IR_NET=$$net IR_SHARE=2.5 IR_PNG=$(TOP_WORK)/ir_$$net.png \
+		IR_TITLE="sch_top $$net static drop, grid-only run at 1.25 times the measured power" \
+		klayout -zz -r flow/lib/ir_map.py || exit 1; \
+	done
 	grep -q '^grid_ir: PASS' $(TOP_LOGS)/grid_ir.log
 
 top-picture: top-floorplan

@@ -15,7 +15,10 @@ set units [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr {double([$core xMin]) / $units}]
 set core_y [expr {double([$core yMin]) / $units}]
-set upper_width 1.6
+
+# Straps of 1.5 um leave the 1.0 um between VDD and VSS that the deck asks
+# beside edges over 1 um long (M8.S.8, M9.S.8). At 1.6 um every pair broke it.
+set upper_width 1.5
 set upper_pitch 5.0
 set upper_spacing [expr {$upper_pitch / 2 - $upper_width}]
 lassign [lindex [::floorplan::bumps] 0] net bump_x bump_y
@@ -43,12 +46,26 @@ add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
+# The counter macros' current runs along the west column from the bump rows,
+# so there a second set of M7 straps lies halfway between the first, as far
+# as the column's east edge.
+set west_offset 2.35
+set west_straps [expr {int(($::floorplan::west_column - $core_x - $west_offset - 2.7 - 0.544 / 2) / 5.4) + 1}]
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset $west_offset -number_of_straps $west_straps
+
 # tiles: the M7 straps land on the tile's M6 supply pins
 define_pdn_grid -name tiles -macro -cells sch_tile -voltage_domains CORE -halo {0.0 0.0 0.0 0.0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# counter macros: M5 straps across the M4 supply pins
+# Counter macros: M5 straps across the M4 supply pins and M6 straps five
+# times as dense as the top's. Each macro draws about 10 mA through pins of
+# 0.096 um, and sign-off takes its current at the middle of its pins, so a
+# VSS and a VDD strap stand either side of that line.
 define_pdn_grid -name rams -macro -cells fakeregfile_32x46 -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
-add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+set ram_pin_middle [expr {[lindex [::floorplan::master_size fakeregfile_32x46] 0] / 2}]
+set ram_m5_offset [expr {fmod($ram_pin_middle - 0.096 + 10 * 1.08, 1.08)}]
+add_pdn_stripe -grid rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset $ram_m5_offset
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
