@@ -388,6 +388,33 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top third build
+   * - top clock trunk, trial B, clock tree
+     - clock tree
+     - -0.4
+     - -0.4
+     - +13.7
+     - 
+     - 
+     - 
+     - sch_top clock trunk
+   * - top clock trunk, trial B, global route
+     - global route
+     - -287.0
+     - -50,193
+     - -84.7
+     - 19,148
+     - 
+     - 
+     - sch_top clock trunk
+   * - tile clock tree gated at the leaves, global route
+     - global route
+     - -14.8
+     - 
+     - -1.5
+     - 
+     - 
+     - 5,885.0
+     - sch_tile clock tree
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um
