@@ -133,8 +133,13 @@ Counter macros
 
 The ten macros stand in one column 1.08 um from the west edge, in MY
 orientation, so that their M4 pins face east towards ``voq_ctr``.
-They are spread evenly over the height at a pitch of 31.584 um, from
-y = 2.16 um to y = 303.31 um, so that they draw on all six bump rows.
+They stand in pairs about the five midpoints between the six rows of the
+bump column nearest to the west edge (x = 30.1 um), centred on y = 52.55,
+102.55, 152.55, 202.55 and 252.55 um, with about 1.06 um between the two
+macros of a pair, from y = 35.38 um to y = 270.10 um.
+No macro then lies more than 34 um in y from a bump of either net, where
+the end macros of an evenly spread column lay 72 um from the nearest bump of
+one net.
 Their halo is 1.08 um east and west and 0.54 um north and south.
 
 Trunk and channel tracks
@@ -447,8 +452,16 @@ from the west edge of the macro.
      - vertical
      - 0.12
      - 1.08
-     - 0.492, 0.3
-     - over the counter macros, onto their M4 pins
+     - 0.976, 0.784
+     - over the counter macros, onto their M4 pins, either side of the
+       pins' middle
+   * - ``sch_top``
+     - M6
+     - horizontal
+     - 0.288
+     - 1.08
+     - 0.84, 0.3, from the macro's south edge
+     - over the counter macros, joined to the M7 straps
    * - ``sch_top``
      - M6
      - horizontal
@@ -464,16 +477,24 @@ from the west edge of the macro.
      - 1.0, 3.7
      - whole outline, landing on the tiles' M6 pins
    * - ``sch_top``
+     - M7
+     - vertical
+     - 0.544
+     - 5.4
+     - 2.35, 5.05
+     - west column only, four straps of each net halfway between the
+       first set
+   * - ``sch_top``
      - M8
      - horizontal
-     - 1.6
+     - 1.5
      - 5.0
      - 0.76, 3.26
      - whole outline
    * - ``sch_top``
      - M9
      - vertical
-     - 1.6
+     - 1.5
      - 5.0
      - 3.31, 5.81
      - whole outline, the top's supply pins under the pads
@@ -514,18 +535,18 @@ default arrays break the cut spacing rules.
      - 0.024 x 0.288
      - 0.058
    * - ``sch_top``
-     - M6 to M7, also onto the tiles' pins
+     - M6 to M7, also onto the tiles' pins and in the macros' grid
      - 4 x 7
      - 0.032
      - 0.078
    * - ``sch_top``
      - M7 to M8
-     - 21 x 7
+     - 19 x 7
      - 0.032
      - 0.078
    * - ``sch_top``
      - M8 to M9
-     - 14 x 14
+     - 13 x 13
      - 0.04
      - 0.114
 
@@ -550,36 +571,43 @@ IR budget
 ~~~~~~~~~
 
 The specification's static drop limit is 3% per rail at 1.25 times peak
-power, shared as 2.0% for the top, from the bumps to the tile pins and the
+power.
+The drop of a resistive grid grows in proportion to its current, so at the
+peak power that sign-off measures with the sustained workload the limit is
+2.4%, shared as 2.0% for the top, from the bumps to the tile pins and the
 top's cells, and 0.4% inside the tile.
-At the typical corner's 0.70 V the top's share is 14 mV.
+At 1.25 times peak power the shares are 2.5% and 0.5%, and at the typical
+corner's 0.70 V the top's share is 14 mV at the workload's power and
+17.5 mV at 1.25 times.
 
-Before placement the grid is analysed alone, with these estimates of peak
-power, each scaled by 1.25:
+Before placement the grid is analysed alone (``make top-ir``), at 1.25 times
+the power that the last sign-off runs of both levels measured:
 
 .. list-table::
    :header-rows: 1
 
    * - Load
-     - Estimate
-     - Basis
+     - Measured
+     - Drawn at
    * - each tile
-     - 13.3 mW
-     - the placed tile's 38,733 cells at the typical corner, 10% toggle rate and 20% at the inputs, ideal clock
+     - 13.89 mW
+     - the tile's supply pins
    * - each counter macro
-     - 2.0 mW
-     - the specification's figure
-   * - the top's logic
-     - 11.4 mW
-     - 33,290 cells at the tile's 0.34 uW a cell, spread evenly over the top's tap cells
-   * - total at 1.25 times
-     - 172 mW
-     - 246 mA, 9.1 mA a VDD bump
+     - 7.54 mW, of which 5.38 mW on the clock pins of the kit's Liberty and 2.0 mW that sign-off adds
+     - the macro's supply pins
+   * - the top's own cells
+     - 48.6 mW: 12.9 mW in the west column, 31.0 mW in the trunk, 4.2 mW in the channels, 0.4 mW elsewhere
+     - load cells every 2.7 um along the rows of each region
+   * - total
+     - 235.1 mW, 293.9 mW at 1.25 times
+     - 420 mA, 15.5 mA a VDD bump
 
 The run uses the kit's resistances, with M8 and M9 taken as M7 (0.401 ohm a
 square), since the kit gives none for them.
+On the grid of the third build it reads 4.96% on VDD and 5.14% on VSS, where
+the sign-off figures are 4.67% and 5.17% at 1.25 times.
 
-.. list-table:: Grid-only static drop
+.. list-table:: Grid-only static drop at 1.25 times the measured power
    :header-rows: 1
 
    * - Rail
@@ -587,15 +615,16 @@ square), since the kit gives none for them.
      - Share of 0.70 V
      - Worst place
    * - VDD
-     - 11.02 mV
-     - 1.57%
-     - ``u_tile5``, the upper tile of the east pair
+     - 24.11 mV
+     - 3.44%
+     - ``u_ram5``
    * - VSS
-     - 10.39 mV
-     - 1.48%
-     - ``u_tile3``, the upper tile of the middle pair
+     - 26.77 mV
+     - 3.82%
+     - ``u_ram4``
 
-Both rails are within the top's share of 2.0%.
-These figures rest on estimated currents and on the tile's abstract, and the
-counter macros' drop rests on their typical-only model; sign-off measures the
-drop again at the workload's power.
+Both rails miss the top's share of 2.5% at 1.25 times (record: sch_top
+static IR drop at the counter macros).
+Most of the drop lies in the M8 and M9 mesh between the first bump column
+and the macros at the west edge.
+The counter macros' current rests on their typical-only model.
