@@ -5,7 +5,7 @@ The tile's last whole run (record: sch_tile final database, section Build
 from a clean checkout) left its clocks check open.
 Clock slew reached 184.3 ps at TT against the specification's 60 ps, the port
 registers sat up to 85.1 ps from the mean register arrival at SS against
-50 ps, and the tile's slow view gave the top an insertion delay of 352.6 ps.
+50 ps, and the tile's slow view gave the top an insertion delay of 372.0 ps.
 This record traces all three to the way the tree meets the 28 clock gates,
 and follows the clock tree and global route stages that replace the earlier
 ones.

@@ -11,6 +11,11 @@ the clock tree and global route stages.
 Every trial starts from the third build's placed database and the tile's
 views of that build, on 6 threads; arrivals are at SS on placement
 parasitics unless a global route is named.
+Trial B ran the scripts of commit 234b0a2 but for the clamp that keeps a
+column's tap in the trunk (design review, K5), which would have moved one
+tap by 1.2 um on this placement; trial A ran an earlier state of the same
+scripts, with a chain at each tap and no shared one, which was not
+committed.
 
 Cause
 -----
