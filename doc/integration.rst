@@ -277,6 +277,10 @@ nearest the mean.
 
 These are the figures of the top third build with the ECO, sign-off run,
 in functional mode.
+The clock trunk built from the floorplan (floorplan document, Clock
+distribution) brought the middle 80% of the registers to 665 to 683 ps at
+SS on placement parasitics in its trial (record sch_top clock trunk), which
+no whole build has yet confirmed.
 
 Reset
 -----

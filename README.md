@@ -17,35 +17,61 @@ them).
 The design is not signed off.
 The RTL is frozen at commit 458e5fb; after it an RTL change needs a reason
 from a report, a review or a failing test.
-`make signoff` has been run through without a stop from a clean checkout
-on commit 0d9c705 (record sch_top third build): it rebuilt both levels to
-GDS and ran the tile's sign-off, the top's early run and the top's whole
-sign-off.
+The last whole build is the third one: `make signoff` ran through without a
+stop from a clean checkout on commit 0d9c705 (record sch_top third build),
+rebuilt both levels to GDS and ran the sign-off of both.
 The tile's run ends SIGNOFF OPEN with 23 checks passed and setup, hold,
 clock and data slew open (setup -175.1 ps, hold -16.8 ps).
 The top's routed database goes through a threshold-voltage ECO, which
 changes no wire; its run passes 20 checks and ended SIGNOFF FAIL on the
-record check alone, since its figures had moved, and is open on setup
-(-230.4 ps), hold (-17.4 ps at FF in both modes), clock and data slew, IR
-drop, routing rules, DRC and LVS shorts.
-The global route overflows on 38,492 gcells, and the detailed route stops
+record check alone, and is open on setup (-230.4 ps), hold (-17.4 ps at FF
+in both modes), clock and data slew, IR drop, routing rules, DRC and LVS
+shorts.
+Its global route overflows on 38,492 gcells, and the detailed route stops
 after its third pass with 66,796 violations, which leaves 51,481 routing
 rule violations and 709 shorts.
-A run of the slack check with `--record` then renewed the top's timing and
-power figures; its cell area and wire length in `runs/signoff.csv` are
-those of an earlier build.
-Against the build before (commit 8cfd25a, record sch_top from a clean
-checkout), the top's scan ports are now buffered and `scan_en` is timed in
-the flow, which closed hold in shift at SS (-119.4 ps before) and the port
-buffer item, while setup, routing and DRC came out worse on a longer clock
-tree and a more congested route.
 Flat timing on the same build gives -196.6 ps setup, hold -19.9 ps in func
 and -22.0 ps in shift.
-The project's scan, four-state and BIST simulations pass on the final
-netlists of both levels.
-What is open is listed in `signoff/pending` and in the table below.
-The layout figures come from the flow scripts of commit 0d9c705, on the RTL
-of commit 458e5fb; each names its record in `runs/`.
+`runs/signoff.csv` holds that build's timing and power figures and an
+earlier build's cell area and wire length, so the next whole run's record
+check will fail on them until it is run with `--record`.
+
+Since that build the flow has changed in four places, each judged in trial
+runs on that build's databases and not yet in a whole build:
+
+- The top's clock is distributed by a trunk built from the floorplan
+  (floorplan document, Clock distribution). On the third build's placement
+  it clocks the middle 80% of the registers at 665 to 683 ps at SS, against
+  1,145 to 1,163 ps, with 10,928 hold buffers against 17,127 and setup
+  within 0.4 ps after the tree's repair (record sch_top clock trunk).
+  The global route still overflows on 19,148 gcells and misses setup by
+  287.0 ps.
+- The tile's tree is gated at its leaves (plan, Tile size and budgets). On
+  the global route its insertion is 227.8 ps on average at SS, against
+  355.9 ps, its port registers lie within 14.9 ps of the mean, and its clock
+  slew reaches 47.8 ps at TT (record sch_tile clock tree).
+- The top's grid at the counter macros was changed and the macros stand in
+  pairs between the bump rows; the grid-only drop at 1.25 times the
+  measured power fell from 4.96% to 3.44% on VDD and from 5.14% to 3.82% on
+  VSS, against 2.5% (record sch_top static IR drop at the counter macros).
+- A bench with a failing macro cell catches the mutant of the clearing pass
+  that no port test of the design's bench can show.
+
+The specification's limit on static IR drop is 3% per rail at 1.25 times
+peak power.
+Sign-off judges the drop at the power it measures with the sustained
+workload, where the same limit is 2.4%, shared as 2.0% for the top and 0.4%
+for the tile.
+IR maps of both levels and rails at 1.25 times peak power are in `runs/`,
+drawn from the third build's sign-off node voltages.
+The project's scan, four-state, BIST (a clean pass and a stuck cell in each
+of the ten macros) and clearing simulations pass on the final netlists of
+both levels of that build.
+`make handoff` builds the hand-off views of both levels from their final
+databases.
+What is open is listed in `signoff/pending` and in the table below; each
+figure names the record of the run that made it, and the records name their
+commits.
 
 ![sch_tile final layout](runs/sch_tile_final.png)
 
@@ -61,8 +87,9 @@ of commit 458e5fb; each names its record in `runs/`.
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
 | Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
 | SLVT share | at most 35% of cells | tile 8.4% placed, 7.3% final; top 12.7% placed, 16.9% final after the ECO | tile placement; make measure-final, record: sch_top third build |
-| Static IR at 1.25 times peak power, top share | 2.0% | 3.74% VDD, 4.14% VSS on the final database, worst at the counter macros on the west edge (open); 1.57% and 1.48% grid-only with estimated currents | record: sch_top third build; record: sch_top grid-only IR before placement |
-| Static IR, tile share | 0.4% | 0.27% VDD, vectorless estimate at 20.3 mW | tile flow estimate |
+| Static IR drop, top's share | 2.0% at the workload's power (2.5% at 1.25 times peak power) | 3.74% VDD and 4.14% VSS at the workload's 235.1 mW on the final database, 4.67% and 5.17% at 1.25 times, worst at the counter macros (open); the changed grid reads 3.44% and 3.82% at 1.25 times grid-only, not yet placed (open) | record: sch_top third build; record: sch_top static IR drop at the counter macros |
+| Static IR drop, tile's share | 0.4% at the workload's power (0.5% at 1.25 times) | 0.17% VDD and 0.18% VSS at 13.9 mW on the final database, 0.21% and 0.23% at 1.25 times | record: sch_tile final database, build from a clean checkout |
+| Static IR drop, both levels | 3% at 1.25 times peak power | 4.89% VDD, 5.40% VSS, the sum of both levels' worst drops on the final databases (open) | record: sch_top static IR drop at the counter macros |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | 38,492 gcells overflowed, setup -425.1 ps and hold -23.4 ps estimated (open) | record: sch_top third build |
@@ -73,12 +100,13 @@ of commit 458e5fb; each names its record in `runs/`.
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
 | Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
+| Top clock latency at SS | no target; registers balanced to the tiles' flops | 664.9 to 683.3 ps for the middle 80% of registers with the trunk built from the floorplan, 10,928 hold buffers, setup -0.4 ps after the tree's repair; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trial B |
 | Top timing, routed and extracted | sign-off slack | setup -230.4 ps at SS after the ECO, hold -17.4 ps at FF in both modes, hold at SS met (open) | record: sch_top third build; record: sch_top threshold-voltage ECO |
 | Top clocks | 60 ps clock slew, ports 50 ps from the mean | 114.6 ps clock slew at TT on 47 pins (open), port registers met | record: sch_top third build |
 | Flat timing, both modes | sign-off slack | setup -196.6 ps at SS, hold -19.9 ps at FF in func and -22.0 ps in shift, -1.8 ps at SS, on the final netlists and SPEF of both levels from a clean checkout (open) | record: sch_top third build |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the failing-cell bench, 26 of 30 with the design's bench alone; 19 of 20 in control | sign-off mutants, with the clearing bench |
 
 ## Documents
 
@@ -87,7 +115,8 @@ of commit 458e5fb; each names its record in `runs/`.
 | `doc/interface.rst` | ports, slot timing, counters, matching, selector, configuration packets, registers, test, and the outcome wherever requests meet |
 | `doc/plan.rst` | units, cycle plan, tile ports, tile size and budgets, counter macros |
 | `doc/floorplan.rst` | outline, regions, trunk and channels, macro and pin placement, power grid and bump model |
-| `doc/pin_order.rst` | the tile's pin order |
+| `doc/pin_order.rst` | the tile's pin order, and the top's, generated from the floorplan database |
+| `doc/integration.rst` | outline, bumps and supply, clock and reset, port timing, scan and BIST, views, open items |
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `runs/` | the run table and a record of each run that decided something |
 
@@ -119,6 +148,8 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
 | `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
+| `make handoff` | the hand-off views of both levels from their final databases (the tile's base variant, the top's `eco`) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
+| `make top-pin-order`, `make top-check` | the top's pin table in `doc/pin_order.rst` from the floorplan database, and the check of the placed pins against it |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
 | `bash tests/run_bench.sh` | the bench's twelve runs in Verilator |
 | `python3 model/cases.py` | regenerates the bench's cases in `tests/cases/` from the reference model |
