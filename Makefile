@@ -161,44 +161,41 @@ $(TILE_VIEWS)/sch_tile_%.lib: $(TILE_RESULTS)/$(TILE_LIB_DB) $(TILE_KEYS)/views.
 		VIEW_DB=$(TILE_LIB_DB) VIEW_CORNER=$* VIEW_SDC=constraints/sch_tile_func.sdc VIEW_LIB=$@ \
 		$(TILE_VIEW_SPEF)
 
-# An ECO round on a database after the tree, for example
-# make tile-eco ECO_DB=4_cts.odb ECO_SDC=4_cts.sdc ECO_OUT=build/sch_tile/eco/4_eco.odb
+# An ECO round on a routed database, for example
+# make tile-eco ECO_DB=6_final.odb ECO_SDC=6_final.sdc ECO_OUT=build/sch_tile/eco/6_eco.odb
 tile-eco:
 	@mkdir -p $(dir $(ECO_OUT))
 	$(TILE_ORFS) run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_OUT=$(ECO_OUT)
 
-# The routed ECO repairs the routed database against its extracted
-# parasitics and reroutes only what it changed. Its result is the routed
-# database of the flow variant eco, whose final stage and GDS are built as
-# the base variant's are.
+# The routed ECO repairs setup and data slew on the routed database against
+# its extracted parasitics by threshold-voltage swaps, which change no wire.
+# Its result is the routed database of the flow variant eco, whose final
+# stage, GDS and report are built as the base variant's are.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
-# The clock tree stage already takes three delay buffers out of the register
-# tree's root and clocks in_stage4 early, so the ECO moves no clock unless
-# these are given on make's command line. A register's name holds a dollar
-# sign, which this make and the flow's both expand once, so it is written
-# with four.
-TILE_ECO_REGISTERS ?=
-TILE_ECO_BYPASS ?=
 
 .PHONY: tile-eco-route tile-eco-final
 tile-eco-route: $(TILE_ECO_RESULTS)/5_route.odb
-tile-eco-final: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds
+tile-eco-final: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds $(TILE_WORK)/reports/eco_final.rpt
 
 $(TILE_KEYS)/eco.key: FORCE
-	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE) $(TILE_ECO_REGISTERS) $(TILE_ECO_BYPASS))
+	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE))
 
 $(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_KEYS)/eco.key
 	@mkdir -p $(@D)
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_DB=../base/5_route.odb ECO_SDC=../base/5_route.sdc ECO_OUT=$@ \
-		ECO_EARLY_REGISTERS='$(TILE_ECO_REGISTERS)' ECO_BYPASS_BUFFERS='$(TILE_ECO_BYPASS)'
+		ECO_DB=../base/5_route.odb ECO_SDC=../base/5_route.sdc ECO_OUT=$@
 
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(TILE_ECO_RESULTS)/6_final.gds: $(TILE_ECO_RESULTS)/6_final.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-gds
+
+$(TILE_WORK)/reports/eco_final.rpt: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_KEYS)/report.key
+	@mkdir -p $(@D)
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/lib/report.tcl RUN_LOG_NAME_STEM=final_report \
+		REPORT_DB=6_final.odb REPORT_SDC=6_final.sdc REPORT_SPEF=$(TILE_ECO_RESULTS)/6_final.spef REPORT_FILE=$@
 
 # picture of the routed tile, for the run records
 .PHONY: tile-picture

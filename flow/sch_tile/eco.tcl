@@ -2,169 +2,161 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set routed [design_is_routed]
+if {![design_is_routed]} {
+  error "ECO: $::env(ECO_DB) is not routed"
+}
 
-# parasitics
-# A routed database is repaired against extracted parasitics, read once for
-# each corner, and a placed one against placement estimates. They are read
-# again after the clock moves below.
-if {$routed && ![info exists ::env(ECO_SPEF_DIR)]} {
-  define_process_corner -ext_model_index 0 X
+proc slvt_share {} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [string match TAPCELL* [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  return [expr {100.0 * $slvt / max($cells, 1)}]
+}
+
+proc report_eco {step} {
+  set setup_failing 0
+  set hold_failing 0
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    incr setup_failing
+  }
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    incr hold_failing
+  }
+  utl::info FLW 913 [format "ECO %s: setup %.1f ps on %d endpoints, hold %.1f ps on %d endpoints,\
+    %d slew and %d capacitance violations, %.1f%% SLVT." $step \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] $setup_failing \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] $hold_failing \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [slvt_share]]
+}
+
+# extracted parasitics, read once for each corner
+proc read_extracted {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set ::eco_spef [file rootname $::env(ECO_OUT)]_before.spef
-  write_spef $::eco_spef
-}
-proc read_parasitics {routed} {
-  if {[info exists ::env(ECO_SPEF_DIR)]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-    }
-  } elseif {$routed} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::eco_spef
-    }
-  } else {
-    estimate_parasitics -placement
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
   }
 }
-read_parasitics $routed
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+define_process_corner -ext_model_index 0 X
+set spef [file rootname $::env(ECO_OUT)].spef
+read_extracted $spef
 
-# cells before repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# port budgets against the routed clock
+# The budgets in the routed database's SDC were set against the clock tree
+# on placement parasitics, which left hold at the ports 4 ps better than on
+# the extracted clock. The SDC is read again, and the parasitics after it.
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
-if {$routed} {
-  remove_fillers
-  global_route -start_incremental
-}
+report_eco start
 
-# register tree delay
-# The tree builder balanced the free registers against the clock gates'
-# branches with a chain of delay buffers at the register tree's root, which
-# clocked many of them over 100 ps after the gated registers they feed.
-# Each buffer named in ECO_BYPASS_BUFFERS is taken out, its loads joined to
-# its input.
-set moved_clocks {}
-if {[info exists ::env(ECO_BYPASS_BUFFERS)]} {
-  foreach name $::env(ECO_BYPASS_BUFFERS) {
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} {
-      error "ECO: no buffer $name"
-    }
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-      if {[$iterm getInst] ne $buffer} {
-        $iterm disconnect
-        $iterm connect $input_net
-      }
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output_net
-    lappend moved_clocks $input_net
-    utl::info FLW 912 "ECO: $name bypassed onto [$input_net getName]."
-  }
-}
-
-# useful skew
-# Each register named in ECO_EARLY_REGISTERS is clocked from the input of
-# its leaf buffer, one level up the tree, which launches its paths earlier.
-# Hold repair below covers the short paths that this shortens.
-if {[info exists ::env(ECO_EARLY_REGISTERS)]} {
-  foreach name $::env(ECO_EARLY_REGISTERS) {
-    set register [$block findInst $name]
-    if {$register eq "NULL"} {
-      error "ECO: no register $name"
-    }
-    set clock_pin [$register findITerm CLK]
-    set leaf_net [$clock_pin getNet]
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set leaf_buffer [$iterm getInst]
-      }
-    }
-    set upper_net [[$leaf_buffer findITerm A] getNet]
-    $clock_pin disconnect
-    $clock_pin connect $upper_net
-    lappend moved_clocks $leaf_net $upper_net
-    utl::info FLW 911 "ECO: $name clocked from [$upper_net getName]."
-  }
-}
-
-if {[llength $moved_clocks]} {
-  read_parasitics $routed
-}
-
-# repair
-repair_design
-repair_timing_helper
-
-# legalisation of new and resized cells
-# Cells that repair left alone are locked, so that only new and resized
-# cells move and the rest of the routing stands.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend kept $inst
-  }
-}
-detailed_placement
-foreach inst $kept {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-if {$routed} {
-  # wires of changed nets
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq
-        [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getName] $net
-      }
+# nets without wires
+# A swap must leave every wire in place. In a trial, the global router's
+# incremental mode took the wires off 6,378 nets of swapped cells, so it is
+# not used here.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      incr count
     }
   }
-  foreach net $moved_clocks {
-    dict set changed [$net getName] $net
-  }
-
-  # The first routed ECO stopped after the router's first pass on a port
-  # net whose old wire it kept (checkConnectivity break, cand_data[174]), so
-  # every port net is routed again too.
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-  dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  utl::info FLW 910 "ECO: [dict size $changed] nets rerouted."
-  global_route -end_incremental
-
-  # detailed route
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-  check_antennas
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
+  return $count
 }
-global_connect
+set unrouted [unrouted_nets]
+
+# setup
+# ASAP7 draws the flavours of a cell with one outline, pins and metal, so a
+# change of flavour needs no new wire and the extracted parasitics stand.
+# RVT is kept out of the tile, so a cell can only go from LVT to SLVT. Each
+# round moves every cell on a failing path, the capturing register aside,
+# unless one of its pins has less than the hold margin at the fast corner.
+# A launching register counts its data pins too, since SLVT raised the hold
+# time of in_row_index[1] in a trial and broke hold at SS by 2.1 ps.
+proc pin_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc failing_cells {} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0] {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+for {set round 1} {$round <= 10} {incr round} {
+  set chosen {}
+  foreach name [failing_cells] {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} target]} continue
+    if {[pin_slack $cell min] < $hold_margin} continue
+    lappend chosen $name $target
+  }
+  foreach {name target} $chosen {
+    replace_cell $name $target
+  }
+  report_eco "setup round $round, [expr {[llength $chosen] / 2}] cells to SLVT"
+  if {![llength $chosen]} break
+}
+
+# slew
+# The driver of each pin over the Liberty slew limit of 320 ps goes to
+# SLVT, whose stronger output stage makes the edge faster.
+set slew_limit 320
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [sta::is_clock $pin]} continue
+  if {[get_property $pin slew_max] eq "" || [get_property $pin slew_max] <= $slew_limit} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+set swapped 0
+foreach name [dict keys $drivers] {
+  set master [get_property [get_lib_cells -of_objects [get_cells $name]] name]
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} target]} {
+    replace_cell $name $target
+    incr swapped
+  }
+}
+utl::info FLW 915 "ECO: [dict size $drivers] drivers over the slew limit, $swapped moved to SLVT."
+report_eco "after slew repair"
+
+if {[unrouted_nets] != $unrouted} {
+  error "ECO: [expr {[unrouted_nets] - $unrouted}] nets lost their wires"
+}
+
+# The specification allows SLVT on at most 35% of the cells.
+if {[slvt_share] > 35.0} {
+  error "ECO: [format %.1f [slvt_share]]% of the cells are SLVT, more than 35%"
+}
 
 orfs_write_db $::env(ECO_OUT)
 orfs_write_sdc [file rootname $::env(ECO_OUT)].sdc
