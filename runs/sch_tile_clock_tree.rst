@@ -283,17 +283,77 @@ are timed and met.
 The tree also runs ungated down to the 473 gate copies, so more of it
 switches in every cycle.
 
+Routed and signed off
+---------------------
+
+The tree stage was run again by ``make tile-final tile-gds`` on the same
+placed database, with the scripts of commit d898583, and the detailed route,
+final stage and GDS followed on 10 threads.
+The detailed route ended with no violations after 43 minutes.
+``make tile-views`` wrote the tile's views from the final database, and a
+whole ``signoff run signoff/sch_tile.toml`` was made in a checkout of commit
+93474f8, whose tile flow is that of d898583.
+It ended SIGNOFF FAIL with 22 checks passed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 32 pins over; worst wire8573/A 0.3563 ns (at most 0.32)
+   OPEN  slack        29 of 30 items passed
+           fail setup/func/SS: -0.082434 ns (at least 0), in_row_index[1]$_DFF_P_/QN to
+                row[3].u_argmax.stage1_present_weight[5]$_SDFF_PN0_/D; 523 of 10873 endpoints miss
+   FAIL  clocks       10 of 11 items passed
+           fail pending/*: nothing fails under the pending row sch_tile:clocks: remove the row
+   FAIL  routing      5 of 6 items passed
+           fail rules/Corner_Spacing/M4: 1 ... _04495_ and net7431 at 84.516 2.148 um
+   PASS  equiv        5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  record       10 of 16 items passed
+
+The clocks check passes every item: clock slew and the port registers'
+skew are met, and its only failure is the pending row of the last build,
+which has since been removed.
+Hold is met in both modes at every corner, where the last build missed by
+16.8 ps.
+The equivalence and gate-level simulation checks pass with the 473 gate
+copies.
+The record check fails because every figure moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Last whole build
+     - Leaf-gated tree
+   * - setup at SS (ps)
+     - -175.1, 1,287 endpoints
+     - -82.4, 523 endpoints
+   * - hold (ps)
+     - -16.8 at FF
+     - +3.2
+   * - clocks check
+     - open, 184.3 ps slew, ports 85.1 ps from the mean
+     - met
+   * - data slew at SS
+     - 0.453 ns on 95 pins
+     - 0.356 ns on 32 pins
+   * - routing rule violations
+     - 0
+     - 1 (M4 corner spacing)
+   * - cell area (um2)
+     - 6,353.8
+     - 5,885
+   * - wire length (um)
+     - 395,060
+     - 384,000
+   * - power (mW)
+     - 13.888
+     - 13.077
+
 Not run
 -------
 
-The detailed route, the final stage and the sign-off run were not made on
-this tree, so the routed clock slew is estimated only from the global route,
-where it is 47.8 ps against the limit of 60 ps.
-In the clean-checkout build the route added 6% to the global route's figure.
-``signoff run --early`` on the clock tree database passed its five checks
-(SIGNOFF PARTIAL).
-In shift mode the same probe at the global route found setup met by
-4.9 ns, and hold at FF of -1.5 ps on 8 endpoints, as in the
-functional mode, against -29.0 ps before.
-Equivalence with the gate copies, clock power and the tile's views for the
-top were not checked.
+The top has not yet been built on this tile's views, and the tile's
+threshold-voltage ECO (record sch_tile routed ECO) was not part of this
+sign-off run.
+Clock power was not separated from the rest in the power figure.

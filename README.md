@@ -37,7 +37,7 @@ earlier build's cell area and wire length, so the next whole run's record
 check will fail on them until it is run with `--record`.
 
 Since that build the flow has changed in four places, each judged in trial
-runs on that build's databases and not yet in a whole build:
+runs on that build's databases and not yet in a whole build of both levels:
 
 - The top's clock is distributed by a trunk built from the floorplan
   (floorplan document, Clock distribution). On the third build's placement
@@ -48,8 +48,10 @@ runs on that build's databases and not yet in a whole build:
   287.0 ps.
 - The tile's tree is gated at its leaves (plan, Tile size and budgets). On
   the global route its insertion is 227.8 ps on average at SS, against
-  355.9 ps, its port registers lie within 14.9 ps of the mean, and its clock
-  slew reaches 47.8 ps at TT (record sch_tile clock tree).
+  355.9 ps. The tile was routed on it and signed off in a checkout of
+  commit 93474f8: the clocks check and hold are met, setup misses by
+  82.4 ps (was 175.1 ps), data slew reaches 0.356 ns on 32 pins and one
+  routing rule is broken (record sch_tile clock tree).
 - The top's grid at the counter macros was changed and the macros stand in
   pairs between the bump rows; the grid-only drop at 1.25 times the
   measured power fell from 4.96% to 3.44% on VDD and from 5.14% to 3.82% on
@@ -93,9 +95,9 @@ commits.
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | 38,492 gcells overflowed, setup -425.1 ps and hold -23.4 ps estimated (open) | record: sch_top third build |
-| Tile timing, routed and extracted | sign-off slack | setup -175.1 ps at SS, hold -16.8 ps at FF (open) | record: sch_tile final database, build from a clean checkout |
-| Tile clock and data slew | 60 ps clock, 320 ps data | 184.3 ps clock at TT, 452.8 ps data at SS (open) | record: sch_tile final database, build from a clean checkout |
-| Tile port register clock skew | 50 ps from the mean | 85.1 ps at SS (open) | record: sch_tile final database, build from a clean checkout |
+| Tile timing, routed and extracted | sign-off slack | setup -82.4 ps at SS on 523 endpoints (open), hold +3.2 ps, met, on the leaf-gated tree; setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile clock tree, routed and signed off; record: sch_tile final database |
+| Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.356 ns at SS on 32 pins (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile clock tree, routed and signed off |
+| Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
 | Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
