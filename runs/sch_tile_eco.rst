@@ -301,3 +301,44 @@ so the ECO's database was not judged by a sign-off run.
 Equivalence, LVS, DRC, gate-level simulation, power and IR drop were not
 run on it; leakage rises with the SLVT cells.
 The correlation figures come from one database, at SS in func only.
+
+On the leaf-gated tile
+----------------------
+
+The stage was run again, with the script of commit d38547d, on the tile
+routed on the leaf-gated tree (record sch_tile clock tree, section Routed
+and signed off):
+
+.. code-block:: text
+
+   [INFO FLW-0913] ECO start: setup -82.4 ps on 523 endpoints, hold 3.2 ps on 0 endpoints, 32 slew and 0 capacitance violations, 8.3% SLVT.
+   [INFO FLW-0913] ECO setup round 1, 1519 cells to SLVT: setup -40.0 ps on 11 endpoints, hold 3.0 ps on 0 endpoints, 30 slew and 0 capacitance violations, 11.8% SLVT.
+   [INFO FLW-0913] ECO setup round 2, 77 cells to SLVT: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 30 slew and 0 capacitance violations, 12.0% SLVT.
+   [INFO FLW-0913] ECO after slew repair: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 18 slew and 0 capacitance violations, 12.0% SLVT.
+
+A whole sign-off run judged the ECO's final database and GDS in a scratch
+checkout whose tile results pointed at the variant ``eco``.
+Setup, hold and the clocks check were met, and data slew stayed over the
+limit on 17 pins at SS, but the run ended SIGNOFF FAIL on routing, DRC and
+LVS, which the base variant of the same tile had passed but for one rule:
+
+.. code-block:: text
+
+   FAIL  slack        30 of 31 items passed
+           fail pending/*: nothing fails under the pending row sch_tile:slack: remove the row
+   OPEN  routing      5 of 19 items passed
+           fail rules/Corner_Spacing/M3: 6206 ...
+   FAIL  drc          2 of 9 items passed
+           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 13.116 7.443 um, ...
+           fail rule/M2.S.6: 326 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS ...
+
+The script changes cell masters only (``replace_cell``), and the base
+variant's wires were clean, so the wires were changed between the swaps and
+the variant's GDS, in the ECO or in the final stage that the variant runs
+again; which of the two was not traced.
+Five of the six missing M2 items lie inside scan flops that were not
+swapped.
+Until that is found, the sign-off configuration, the views and the top keep
+taking the tile from the base variant.
