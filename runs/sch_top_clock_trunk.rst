@@ -226,6 +226,14 @@ are before the detailed route and its extraction.
 Of trial A's first-route overflow, 10,383 is vertical over the tiles, most
 over ``u_tile0`` and ``u_tile1`` between x = 50 and 200 um, where M7 carries
 the wires of both west pairs, and 2,434 horizontal in the trunk.
+The map below, drawn by ``flow/sch_top/picture.py`` from the congestion
+report that trial B's global route left, marks each overflowed gcell in
+purple over the floorplan: vertical runs over ``u_tile0``, and two clusters
+in the trunk where the buses turn north, one at the column gap east of the
+west pair and one under the east pair.
+
+.. image:: sch_top_congestion_trunk.png
+
 Setup on the global route is 220 to 300 ps short although the clock-tree
 stage ended within 2 ps.
 A reroute of trial A's database found the worst path from
