@@ -366,7 +366,10 @@ A chain stage adds about 18 ps, which sets the skew budget.
 Each leaf net's registers are brought to the 90th percentile of all
 registers within one stage, so that the middle 80% of the registers lie
 within 18 ps of one another and every register within 60 ps.
-A shorter tile tree shortens the whole budget by the same amount.
+A shorter tile tree shortens the whole budget by the same amount: on the
+views of the tile's leaf-gated tree, whose clock tree path is 222.3 ps at
+SS, a trial from synthesis put the middle 80% of the registers at 532 to
+550 ps (record sch_top clock trunk, trial E).
 
 Power grid
 ----------

@@ -242,6 +242,44 @@ through buffers of fanout 40 to 58 whose slews reach 112 to 128 ps and whose
 stages take 80 to 190 ps on the routed wires, against a placement estimate
 that had met it.
 
+Trials on a new placement
+-------------------------
+
+Three more trials ran from synthesis, so that placement, the tree and the
+global route follow the current scripts, on 2 to 8 threads.
+Trial C took commit 30f26f8 as it stands, with the counter macros in pairs
+between the bump rows and the denser straps over them (record sch_top
+static IR drop at the counter macros), on the third build's tile views.
+Trial D took the same with the dense M6 straps over the macros and the
+second set of M7 straps over the west column left out, since the arrival
+link's M6 wires cross the macros and the west column's vertical overflow
+grew in trial C; its placement and tree are those of trial C.
+Trial E took commit 30f26f8 on the views of the tile routed on its
+leaf-gated tree (record sch_tile clock tree), whose clock tree path is
+222.3 ps at SS against 372.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial C
+     - Trial E
+   * - registers after balance, middle 80% (ps)
+     - 681.0 to 696.9
+     - 532.5 to 550.2
+   * - setup after the stage's repair (ps)
+     - -17.5
+     - +1.4
+   * - hold endpoints under the 15 ps margin
+     - 4,682
+     - 4,356
+   * - hold buffers
+     - 11,383
+     - 11,399
+
+Trial E reaches the latency that the floorplan's budget expects once the
+tile's tree is shortened.
+
 What is open
 ------------
 
