@@ -44,6 +44,8 @@ runs on that build's databases and not yet in a whole build of both levels:
   it clocks the middle 80% of the registers at 665 to 683 ps at SS, against
   1,145 to 1,163 ps, with 10,928 hold buffers against 17,127 and setup
   within 0.4 ps after the tree's repair (record sch_top clock trunk).
+  On the views of the tile's new tree (below), a trial from synthesis put
+  them at 532 to 550 ps with setup met after the tree's repair.
   The global route still overflows on 19,148 gcells and misses setup by
   287.0 ps.
 - The tile's tree is gated at its leaves (plan, Tile size and budgets). On
@@ -102,7 +104,7 @@ commits.
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
 | Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
-| Top clock latency at SS | no target; registers balanced to the tiles' flops | 664.9 to 683.3 ps for the middle 80% of registers with the trunk built from the floorplan, 10,928 hold buffers, setup -0.4 ps after the tree's repair; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trial B |
+| Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E |
 | Top timing, routed and extracted | sign-off slack | setup -230.4 ps at SS after the ECO, hold -17.4 ps at FF in both modes, hold at SS met (open) | record: sch_top third build; record: sch_top threshold-voltage ECO |
 | Top clocks | 60 ps clock slew, ports 50 ps from the mean | 114.6 ps clock slew at TT on 47 pins (open), port registers met | record: sch_top third build |
 | Flat timing, both modes | sign-off slack | setup -196.6 ps at SS, hold -19.9 ps at FF in func and -22.0 ps in shift, -1.8 ps at SS, on the final netlists and SPEF of both levels from a clean checkout (open) | record: sch_top third build |
