@@ -280,6 +280,38 @@ leaf-gated tree (record sch_tile clock tree), whose clock tree path is
 Trial E reaches the latency that the floorplan's budget expects once the
 tile's tree is shortened.
 
+.. list-table:: Global route of the trials from synthesis
+   :header-rows: 1
+
+   * - Figure
+     - Trial C
+     - Trial D
+     - Trial E
+   * - first route, setup / hold (ps)
+     - -166.4 / -82.5
+     - -201.1 / -62.8
+     - -280.1 / -72.7
+   * - first route, overflow (gcells)
+     - 22,769
+     - 21,891
+     - 19,461
+   * - after electrical repair, setup / hold (ps)
+     - -312.5 / -47.6
+     - -196.2 / -62.8
+     - see below
+   * - after electrical repair, overflow (gcells)
+     - 26,781
+     - 27,486
+     - see below
+
+The dense straps over the macros and the west column cost under 900 gcells
+of the first route's overflow (trial D against C) and nothing after repair,
+while a grid-only run of trial D's grid read 4.51% on VDD and 4.68% on VSS
+at 1.25 times the measured power, against 3.44% and 3.82% with them, so the
+committed grid keeps them.
+Between placements the overflow moved by more than the grid did: the same
+grid gave 22,769 gcells on trial C's placement and 19,461 on trial E's.
+
 What is open
 ------------
 

@@ -359,3 +359,15 @@ Nor was it judged what the moved macros, now between y = 35.38 and
 and routing.
 The macros' current rests on the kit's typical-only model, and current
 density was not judged.
+
+Routing cost of the straps
+--------------------------
+
+The changed grid was then taken through placement, the clock tree and the
+global route from synthesis (record sch_top clock trunk, trials C and D).
+Without the M6 straps over the macros and the second set of M7 straps over
+the west column, the first route overflowed on 21,891 gcells against
+22,769 with them, and after repair on 27,486 against 26,781.
+The grid-only run of that grid read 4.51% on VDD and 4.68% on VSS at 1.25
+times the measured power, so the straps stay.
+
