@@ -406,6 +406,33 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top clock trunk
+   * - top from synthesis, changed grid, trial C, global route
+     - global route
+     - -312.5
+     - 
+     - -47.6
+     - 26,781
+     - 
+     - 
+     - sch_top clock trunk
+   * - top from synthesis, grid without the dense straps, trial D, global route
+     - global route
+     - -196.2
+     - 
+     - -62.8
+     - 27,486
+     - 
+     - 
+     - sch_top clock trunk
+   * - top from synthesis on the tile's new views, trial E, clock tree
+     - clock tree
+     - +1.4
+     - 0.0
+     - +15.0
+     - 
+     - 
+     - 
+     - sch_top clock trunk
    * - tile clock tree gated at the leaves, global route
      - global route
      - -14.8
@@ -415,6 +442,24 @@ The record of each run is in this folder under the title given.
      - 
      - 5,885.0
      - sch_tile clock tree
+   * - tile on the leaf-gated tree, sign-off run
+     - GDS
+     - -82.4
+     - -8,269
+     - +3.2
+     - 
+     - 1 routing rule
+     - 5,885
+     - sch_tile clock tree
+   * - tile routed ECO on the leaf-gated tile, sign-off run
+     - GDS
+     - +0.1
+     - 0
+     - met
+     - 
+     - routing, DRC and LVS items
+     - 5,885
+     - sch_tile routed ECO
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um
