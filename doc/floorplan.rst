@@ -253,7 +253,7 @@ Clock distribution
 The core clock enters at the ``clk`` pin on the south edge, x = 215.1 um, and
 reaches two kinds of sinks.
 The eight tiles take it at one pin each, in the channel of their pair, and
-their own trees add 371.9 ps at SS (the slow view's clock tree path).
+their own trees add 372.0 ps at SS (the slow view's clock tree path).
 The top's own registers, about 7,050, are placed in the west column and the
 trunk, the channels' drop registers among them.
 A register that talks to a tile must be clocked when the tile's flops are,

@@ -433,6 +433,15 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top clock trunk
+   * - top from synthesis on the tile's new views, trial E, global route
+     - global route
+     - -285.9
+     - 
+     - -130.7
+     - 22,345
+     - 
+     - 
+     - sch_top clock trunk
    * - tile clock tree gated at the leaves, global route
      - global route
      - -14.8

@@ -42,7 +42,7 @@ was balanced only coarsely against them.
      - Arrival (ps)
    * - tiles' clock pins
      - 772.0 to 784.1
-   * - tiles' flops, pin plus the view's 371.9 ps
+   * - tiles' flops, pin plus the view's 372.0 ps
      - 1,144.0 to 1,156.1
    * - top registers, middle 80%
      - 1,145.4 to 1,163.0
@@ -298,11 +298,11 @@ tile's tree is shortened.
    * - after electrical repair, setup / hold (ps)
      - -312.5 / -47.6
      - -196.2 / -62.8
-     - see below
+     - -285.9 / -130.7
    * - after electrical repair, overflow (gcells)
      - 26,781
      - 27,486
-     - see below
+     - 22,345
 
 The dense straps over the macros and the west column cost under 900 gcells
 of the first route's overflow (trial D against C) and nothing after repair,
@@ -319,7 +319,7 @@ The trunk and the balance were judged only at the clock tree and global
 route stages; no trial was routed in detail or signed off, since both
 routes overflow.
 The clock latency of about 680 ps at SS is set by the east pair's pins,
-about 300 ps from the ``clk`` pin, and the tile's own tree of 371.9 ps; the
+about 300 ps from the ``clk`` pin, and the tile's own tree of 372.0 ps; the
 tile's new tree (record sch_tile clock tree) is about 120 ps shorter, which
 the top will see once the tile's views are rebuilt from it.
 The hold buffers on scan inputs and the setup lost between placement and
