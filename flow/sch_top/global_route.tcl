@@ -40,12 +40,32 @@ set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.10
 
+pin_access
+
+# M7 as a transition layer
+# The router halves a layer's capacity over any obstruction of the layer
+# below it when the default via's landing on that layer is wider than 80% of
+# its pitch, to leave room for fat vias. VIA78's M7 landing is 54 nm on a
+# 64 nm pitch, so M7 over every tile, whose abstract closes M6, got half its
+# tracks, although no via can land there; the overflow over u_tile0 came
+# from that. The router takes the default vias from the OR_DEFAULT property
+# when any via has it, so every via but VIA78 is given it for the first
+# route, which builds the capacities, and the property is removed after it.
+set tagged {}
+foreach via [[ord::get_db_tech] getVias] {
+  if {[$via getName] ne "VIA78"} {
+    lappend tagged [odb::dbStringProperty_create $via OR_DEFAULT 1]
+  }
+}
+
 # The route is resistance-aware, so that long nets take the lower-resistance
 # upper layers. On the same clock-tree database, the first route's setup
 # estimate went from -377.5 to -297.0 ps and hold from -97.1 to -33.4 ps.
-pin_access
 global_route -resistance_aware -allow_congestion -congestion_iterations 5 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
+foreach property $tagged {
+  odb::dbProperty_destroy $property
+}
 
 # timing on global-route parasitics
 set_propagated_clock [all_clocks]
