@@ -469,6 +469,42 @@ The record of each run is in this folder under the title given.
      - routing, DRC and LVS items
      - 5,885
      - sch_tile routed ECO
+   * - top global route with M7 kept over the tiles, trial F
+     - global route
+     - -143.7
+     - -28,972
+     - -16.6
+     - 2,251
+     - 
+     - 
+     - sch_top routability
+   * - top with the grant history in the west column and the selector in the east strip, trial G
+     - global route, first
+     - 
+     - 
+     - 
+     - 22,663
+     - 
+     - 
+     - sch_top routability
+   * - top with the grant history in the west column, trial H
+     - global route
+     - -128.8
+     - -9,413
+     - -15.8
+     - 1,926
+     - 
+     - 
+     - sch_top routability
+   * - top with the grant history in the west column and the selector in the launch rows, trial I
+     - global route
+     - 
+     - 
+     - 
+     - 50,125
+     - 
+     - 
+     - sch_top routability
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

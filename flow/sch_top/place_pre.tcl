@@ -24,8 +24,20 @@ proc column_span {column} {
     return [list $x [expr {$x + $::floorplan::tile_width}]]
 }
 
+# Left free, global placement drew the counter unit's grant history, which
+# is loaded from the wbus history register, to the west junction, where
+# with its hold buffers it packed the trunk and the global route
+# overflowed. The plan puts the counter unit in the west column, so the
+# grant history goes to the column's foot, east of the counter macros and
+# their halo.
+set column_west [expr {2 * $::floorplan::margin + $::floorplan::ram_width + 1.08 + $::floorplan::margin}]
+set column_east [expr {$::floorplan::west_column - $::floorplan::margin}]
+set history_top [expr {$::floorplan::trunk + 36.0}]
+
 # anchor boxes, first match wins: x from, x to, y from, y to (um)
 set anchors [list \
+    u_voq_ctr.grant_* [list $column_west $column_east $::floorplan::margin $history_top] \
+    u_voq_ctr.select_hot* [list $column_west $column_east $::floorplan::margin $history_top] \
     u_wbus.u_drop_west/* [concat [column_span 0] $drop_bottom $top] \
     u_wbus.u_drop_middle/* [concat [column_span 1] $drop_bottom $top] \
     u_wbus.u_drop_east/* [concat [column_span 2] $drop_bottom $top] \
