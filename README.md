@@ -36,8 +36,8 @@ and -22.0 ps in shift.
 earlier build's cell area and wire length, so the next whole run's record
 check will fail on them until it is run with `--record`.
 
-Since that build the flow has changed in four places, each judged in trial
-runs on that build's databases and not yet in a whole build of both levels:
+Since that build the flow has changed in six places, each judged in trial
+runs and not yet in a whole build of both levels:
 
 - The top's clock is distributed by a trunk built from the floorplan
   (floorplan document, Clock distribution). On the third build's placement
@@ -60,6 +60,16 @@ runs on that build's databases and not yet in a whole build of both levels:
   VSS, against 2.5% (record sch_top static IR drop at the counter macros).
 - A bench with a failing macro cell catches the mutant of the clearing pass
   that no port test of the design's bench can show.
+- The top's global route keeps M7's full capacity over the tiles, where the
+  router had halved it for fat vias that cannot land there (commit
+  32d23a6). On the clock-tree database of the trial on the tile's new views
+  the overflow fell from 22,345 to 2,251 gcells, setup on the global route
+  from -285.9 to -143.7 ps and hold from -130.7 to -16.6 ps.
+- The counter unit's grant history is anchored at the foot of the west
+  column, out of the trunk's west junction (commit a68ae50). From
+  placement, the global route then overflows on 1,926 gcells, at the
+  selector and in the west column, with setup at -128.8 ps and hold at
+  -15.8 ps (record sch_top routability).
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
@@ -96,7 +106,7 @@ commits.
 | Static IR drop, both levels | 3% at 1.25 times peak power | 4.89% VDD, 5.40% VSS, the sum of both levels' worst drops on the final databases (open) | record: sch_top static IR drop at the counter macros |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top global route | no overflow | 38,492 gcells overflowed, setup -425.1 ps and hold -23.4 ps estimated (open) | record: sch_top third build |
+| Top global route | no overflow | 1,926 gcells overflowed in a trial from placement, setup -128.8 ps and hold -15.8 ps estimated (open); 38,492 gcells in the last whole build | record: sch_top routability; record: sch_top third build |
 | Tile timing, routed and extracted | sign-off slack | setup -82.4 ps at SS on 523 endpoints (open), hold +3.2 ps, met, on the leaf-gated tree; the routed ECO's threshold-voltage swaps meet setup (+0.1 ps) but its variant breaks routing, DRC and LVS rules that the base variant keeps, so it is not in the chain (open); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile clock tree, routed and signed off; record: sch_tile routed ECO |
 | Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.356 ns at SS on 32 pins (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
