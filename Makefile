@@ -161,15 +161,17 @@ $(TILE_VIEWS)/sch_tile_%.lib: $(TILE_RESULTS)/$(TILE_LIB_DB) $(TILE_KEYS)/views.
 		VIEW_DB=$(TILE_LIB_DB) VIEW_CORNER=$* VIEW_SDC=constraints/sch_tile_func.sdc VIEW_LIB=$@ \
 		$(TILE_VIEW_SPEF)
 
-# An ECO round on a routed database, for example
-# make tile-eco ECO_DB=6_final.odb ECO_SDC=6_final.sdc ECO_OUT=build/sch_tile/eco/6_eco.odb
+# An ECO round on a routed database and its extraction, for example
+# make tile-eco ECO_DB=6_final.odb ECO_SDC=6_final.sdc ECO_SPEF=build/sch_tile/results/asap7/sch_tile/base/6_final.spef \
+#   ECO_OUT=build/sch_tile/eco/6_eco.odb
 tile-eco:
 	@mkdir -p $(dir $(ECO_OUT))
 	$(TILE_ORFS) run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
-		ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_OUT=$(ECO_OUT)
+		ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_SPEF=$(ECO_SPEF) ECO_OUT=$(ECO_OUT)
 
-# The routed ECO repairs setup and data slew on the routed database against
-# its extracted parasitics by threshold-voltage swaps, which change no wire.
+# The routed ECO repairs setup and data slew on the base variant's final
+# database against the final stage's extraction of it, by threshold-voltage
+# swaps, which change no wire.
 # Its result is the routed database of the flow variant eco, whose final
 # stage, GDS and report are built as the base variant's are.
 TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
@@ -181,10 +183,10 @@ tile-eco-final: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds 
 $(TILE_KEYS)/eco.key: FORCE
 	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE))
 
-$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/5_route.odb $(TILE_KEYS)/eco.key
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/6_final.odb $(TILE_KEYS)/eco.key
 	@mkdir -p $(@D)
 	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		ECO_DB=../base/5_route.odb ECO_SDC=../base/5_route.sdc ECO_OUT=$@
+		ECO_DB=../base/6_final.odb ECO_SDC=../base/6_final.sdc ECO_SPEF=$(TILE_RESULTS)/6_final.spef ECO_OUT=$@
 
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -157,3 +157,17 @@ between the grant history and the counter update.
 
 The demand tables in the floorplan document are drawn from trial H's
 guides by ``flow/sch_top/track_demand.py``.
+
+Detailed route of trial H
+-------------------------
+
+The flow's detailed route (``DETAILED_ROUTE_END_ITERATION = 2``, 8 threads)
+was started on trial H's global route.
+Its first pass left 37,921 violations in 25 minutes, where the third
+build's left 75,125, and its second pass 12,117, where the third build's
+left 15,403.
+A first attempt of the same route was stopped by the machine's memory
+limit (25.6 GB) while other runs shared it.
+The third pass, the final stages and a sign-off run of the trial were not
+reached, so its routed timing, DRC and LVS are not known.
+

@@ -38,17 +38,16 @@ proc report_eco {step} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [slvt_share]]
 }
 
-# extracted parasitics, read once for each corner
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+# extracted parasitics
+# Extraction puts every net's wire in the order of its resistance network
+# and drops the router's patch shapes (88,062 on the base tile), and a
+# database written after it breaks corner spacing and via enclosure on M2
+# to M6. The stage therefore reads the final stage's extraction of the
+# same routed database.
+set spef $::env(ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
 }
-define_process_corner -ext_model_index 0 X
-set spef [file rootname $::env(ECO_OUT)].spef
-read_extracted $spef
 
 # port budgets against the routed clock
 # The budgets in the routed database's SDC were set against the clock tree
@@ -151,6 +150,18 @@ report_eco "after slew repair"
 
 if {[unrouted_nets] != $unrouted} {
   error "ECO: [expr {[unrouted_nets] - $unrouted}] nets lost their wires"
+}
+
+# wires as routed
+# The flag is set on every net that extraction has ordered.
+set ordered 0
+foreach net [$block getNets] {
+  if {[$net isWireOrdered]} {
+    incr ordered
+  }
+}
+if {$ordered} {
+  error "ECO: the wires of $ordered nets were ordered by extraction"
 }
 
 # The specification allows SLVT on at most 35% of the cells.
