@@ -107,7 +107,7 @@ commits.
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | 1,926 gcells overflowed in a trial from placement, setup -128.8 ps and hold -15.8 ps estimated (open); 38,492 gcells in the last whole build | record: sch_top routability; record: sch_top third build |
-| Tile timing, routed and extracted | sign-off slack | setup -82.4 ps at SS on 523 endpoints (open), hold +3.2 ps, met, on the leaf-gated tree; the routed ECO's threshold-voltage swaps meet setup (+0.1 ps) but its variant breaks routing, DRC and LVS rules that the base variant keeps, so it is not in the chain (open); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile clock tree, routed and signed off; record: sch_tile routed ECO |
+| Tile timing, routed and extracted | sign-off slack | setup -82.4 ps at SS on 523 endpoints (open), hold +3.2 ps, met, on the leaf-gated tree; the routed ECO's threshold-voltage swaps meet setup (+0.1 ps) and hold, and since it reads the final extraction instead of extracting in its session its variant passes DRC and LVS with only the base's routing item; it is not yet in the chain, and data slew stays open on 17 pins (open); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile clock tree, routed and signed off; record: sch_tile routed ECO |
 | Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.356 ns at SS on 32 pins (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
