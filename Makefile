@@ -139,25 +139,29 @@ $(TILE_WORK)/reports/floorplan_check.log: $(TILE_RESULTS)/3_3_place_gp.odb $(TIL
 	grep -q '^floorplan check: [0-9]* passed, 0 failed' $@.tmp
 	mv $@.tmp $@
 
-# The views follow the final database once it exists, with its extracted
+# The tile's final results are those of the routed ECO (flow variant eco).
+# The views follow its final database once it exists, with its extracted
 # parasitics. Before that, the LEF comes from the floorplan, where the
 # outline, pins and supply pins are fixed, and the Liberty views from the
 # database after the clock tree, or the placed one, whose ideal clock gives
 # the top no insertion delay to balance against.
-TILE_FINAL = $(wildcard $(TILE_RESULTS)/6_final.odb)
+TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
+TILE_FINAL = $(wildcard $(TILE_ECO_RESULTS)/6_final.odb)
 TILE_TREE = $(wildcard $(TILE_RESULTS)/4_cts.odb)
+TILE_VIEW_RESULTS = $(if $(TILE_FINAL),$(TILE_ECO_RESULTS),$(TILE_RESULTS))
+TILE_VIEW_VARIANT = $(if $(TILE_FINAL),FLOW_VARIANT=eco)
 TILE_LEF_DB = $(if $(TILE_FINAL),6_final.odb,2_floorplan.odb)
 TILE_LIB_DB = $(if $(TILE_FINAL),6_final.odb,$(if $(TILE_TREE),4_cts.odb,3_place.odb))
-TILE_VIEW_SPEF = $(if $(TILE_FINAL),VIEW_SPEF=$(TILE_RESULTS)/6_final.spef)
+TILE_VIEW_SPEF = $(if $(TILE_FINAL),VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef)
 
-$(TILE_VIEWS)/sch_tile.lef: $(TILE_RESULTS)/$(TILE_LEF_DB) $(TILE_KEYS)/views.key
+$(TILE_VIEWS)/sch_tile.lef: $(TILE_VIEW_RESULTS)/$(TILE_LEF_DB) $(TILE_KEYS)/views.key
 	@mkdir -p $(@D)
-	$(TILE_ORFS) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_lef \
+	$(TILE_ORFS) $(TILE_VIEW_VARIANT) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_DB=$(TILE_LEF_DB) VIEW_LEF=$@
 
-$(TILE_VIEWS)/sch_tile_%.lib: $(TILE_RESULTS)/$(TILE_LIB_DB) $(TILE_KEYS)/views.key
+$(TILE_VIEWS)/sch_tile_%.lib: $(TILE_VIEW_RESULTS)/$(TILE_LIB_DB) $(TILE_KEYS)/views.key
 	@mkdir -p $(@D)
-	$(TILE_ORFS) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$* \
+	$(TILE_ORFS) $(TILE_VIEW_VARIANT) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$* \
 		VIEW_DB=$(TILE_LIB_DB) VIEW_CORNER=$* VIEW_SDC=constraints/sch_tile_func.sdc VIEW_LIB=$@ \
 		$(TILE_VIEW_SPEF)
 
@@ -173,8 +177,8 @@ tile-eco:
 # database against the final stage's extraction of it, by threshold-voltage
 # swaps, which change no wire.
 # Its result is the routed database of the flow variant eco, whose final
-# stage, GDS and report are built as the base variant's are.
-TILE_ECO_RESULTS = $(TILE_WORK)/results/asap7/sch_tile/eco
+# stage, GDS and report are built as the base variant's are, and which the
+# views, the top, the hand-off and sign-off take as the tile's final results.
 
 .PHONY: tile-eco-route tile-eco-final
 tile-eco-route: $(TILE_ECO_RESULTS)/5_route.odb
@@ -201,8 +205,8 @@ $(TILE_WORK)/reports/eco_final.rpt: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_KEYS)
 
 # picture of the routed tile, for the run records
 .PHONY: tile-picture
-tile-picture: $(TILE_RESULTS)/6_final.gds
-	LAYOUT_GDS=$(TILE_RESULTS)/6_final.gds LAYOUT_PNG=$(TILE_WORK)/final.png klayout -zz -r flow/lib/layout_picture.py
+tile-picture: $(TILE_ECO_RESULTS)/6_final.gds
+	LAYOUT_GDS=$(TILE_ECO_RESULTS)/6_final.gds LAYOUT_PNG=$(TILE_WORK)/final.png klayout -zz -r flow/lib/layout_picture.py
 
 tile-gpl-path:
 	@echo $(TILE_RESULTS)/3_3_place_gp.odb
@@ -227,7 +231,7 @@ test-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.odb
 SIGNOFF_JOBS ?= 5
 .PHONY: signoff signoff-tile signoff-top signoff-top-early signoff-top-built
 signoff:
-	$(MAKE) tile-gds
+	$(MAKE) tile-eco-final
 	$(MAKE) tile-views
 	$(MAKE) -k -j 3 signoff-tile signoff-top-early signoff-top-built
 

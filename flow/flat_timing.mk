@@ -3,7 +3,7 @@
 FLAT_WORK ?= build/flat_timing
 FLAT_CPUS ?= 14
 FLAT_TOP_RESULTS ?= build/sch_top/results/asap7/sch_top/eco
-FLAT_TILE_RESULTS ?= build/sch_tile/results/asap7/sch_tile/base
+FLAT_TILE_RESULTS ?= build/sch_tile/results/asap7/sch_tile/eco
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RESULTS)/6_final.v
 # FLAT_TOP_SPEF=none times the top's nets without parasitics.
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef

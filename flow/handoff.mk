@@ -8,7 +8,7 @@ HANDOFF_MODES = func shift
 HANDOFF_CPUS ?= $(TOP_CPUS)
 HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads 1 -exit
 HANDOFF_RAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
-TILE_LOGS = $(TILE_WORK)/logs/asap7/sch_tile/base
+TILE_LOGS = $(TILE_WORK)/logs/asap7/sch_tile/eco
 
 define handoff_views
 $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_grid.json \
@@ -25,7 +25,7 @@ handoff-views: handoff-final $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS)
 # that starts after it exists, and the top is built on those views, so each
 # step is a make run of its own, as in the sign-off.
 handoff:
-	$(MAKE) tile-gds
+	$(MAKE) tile-eco-final
 	$(MAKE) tile-views
 	$(MAKE) top-final
 	$(MAKE) handoff-views
@@ -33,7 +33,7 @@ handoff:
 # The views are taken from the final databases only, which a run that
 # starts without them would not see.
 handoff-final:
-	@test -f $(TILE_RESULTS)/6_final.odb -a -f $(TOP_FINAL)/6_final.odb \
+	@test -f $(TILE_ECO_RESULTS)/6_final.odb -a -f $(TOP_FINAL)/6_final.odb \
 		|| { echo 'handoff: no final database; make handoff builds them' >&2; exit 1; }
 
 # copies of the final results
@@ -45,10 +45,10 @@ define handoff_copy
 	mv $@.tmp $@
 endef
 
-$(HANDOFF_TILE)/sch_tile.gds: $(TILE_RESULTS)/6_final.gds
+$(HANDOFF_TILE)/sch_tile.gds: $(TILE_ECO_RESULTS)/6_final.gds
 	$(handoff_copy)
 
-$(HANDOFF_TILE)/sch_tile.v: $(TILE_RESULTS)/6_final.v
+$(HANDOFF_TILE)/sch_tile.v: $(TILE_ECO_RESULTS)/6_final.v
 	$(handoff_copy)
 
 $(HANDOFF_TILE)/sch_tile.lef: $(TILE_VIEWS)/sch_tile.lef
@@ -57,7 +57,7 @@ $(HANDOFF_TILE)/sch_tile.lef: $(TILE_VIEWS)/sch_tile.lef
 $(HANDOFF_TILE)/sch_tile_%.lib: $(TILE_VIEWS)/sch_tile_%.lib
 	$(handoff_copy)
 
-$(HANDOFF_TILE)/sch_tile_%.spef: $(TILE_RESULTS)/6_final.spef
+$(HANDOFF_TILE)/sch_tile_%.spef: $(TILE_ECO_RESULTS)/6_final.spef
 	$(handoff_copy)
 
 $(HANDOFF_TOP)/sch_top.gds: $(TOP_FINAL)/6_final.gds
@@ -73,11 +73,11 @@ $(HANDOFF_TOP)/sch_top_%.spef: $(TOP_FINAL)/6_final.spef
 # Each mode's sign-off constraints are read on the final database with its
 # parasitics at the flow's slow and fast corners, and written out whole.
 $(HANDOFF_TILE)/sch_tile_%.sdc: constraints/sch_tile_%.sdc flow/handoff/constraints.tcl \
-		$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
+		$(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
-	$(TILE_ORFS) run RUN_SCRIPT=flow/handoff/constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
-		VIEW_DB=6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef VIEW_SDC=$< VIEW_SDC_OUT=$@.tmp
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/handoff/constraints.tcl RUN_LOG_NAME_STEM=handoff_sdc_$* \
+		VIEW_DB=6_final.odb VIEW_SPEF=$(TILE_ECO_RESULTS)/6_final.spef VIEW_SDC=$< VIEW_SDC_OUT=$@.tmp
 	grep -q '^constraints: done' $(TILE_LOGS)/handoff_sdc_$*.log
 	mv $@.tmp $@
 
@@ -115,9 +115,9 @@ $(HANDOFF_TOP)/sch_top_%.lib: $(HANDOFF_TILE)/sch_tile_%.lib flow/handoff/libert
 # the top's bumps from its floorplan geometry and the source points that
 # its floorplan wrote.
 $(HANDOFF_TILE)/sch_tile_grid.json: flow/handoff/grid_definition.tcl flow/sch_tile/pdn.tcl \
-		$(TILE_RESULTS)/6_final.odb
+		$(TILE_ECO_RESULTS)/6_final.odb
 	@mkdir -p $(@D) $(TILE_LOGS)
-	GRID_DB=$(TILE_RESULTS)/6_final.odb GRID_FILE=$@ $(HANDOFF_OPENROAD) flow/handoff/grid_definition.tcl \
+	GRID_DB=$(TILE_ECO_RESULTS)/6_final.odb GRID_FILE=$@ $(HANDOFF_OPENROAD) flow/handoff/grid_definition.tcl \
 		> $(TILE_LOGS)/handoff_grid.log 2>&1 || { tail -n 20 $(TILE_LOGS)/handoff_grid.log; exit 1; }
 
 $(HANDOFF_TOP)/sch_top_grid.json: flow/handoff/grid_definition.tcl flow/sch_top/pdn.tcl flow/sch_top/bumps.tcl \

@@ -17,10 +17,9 @@ sim-bist:
 sim-scan:
 	python3 tests/scan/run.py $(SIM_NETLISTS)
 
-# Final databases of both levels. The tile's can be that of the flow variant
-# eco (FINAL_TILE_DB=build/sch_tile/results/asap7/sch_tile/eco/6_final.odb).
+# final databases of both levels
 FINAL_TOP_DB ?= build/sch_top/results/asap7/sch_top/eco/6_final.odb
-FINAL_TILE_DB ?= build/sch_tile/results/asap7/sch_tile/base/6_final.odb
+FINAL_TILE_DB ?= build/sch_tile/results/asap7/sch_tile/eco/6_final.odb
 SIM_FINAL = build/sim_final
 MEASURE = build/measure
 SIM_CPUS ?=

@@ -284,232 +284,32 @@ and ``_40638_`` (NAND2x2) into 22.9 fF:
      6   22.9  162.2  118.6 1094.1 ^ _40638_/Y (NAND2x2_ASAP7_75t_SL)
                             -100.4   slack (VIOLATED)
 
-What is open
-------------
+The ECO variant in the chain
+---------------------------
 
-The tile still misses setup by 100.4 ps on 124 endpoints, hold at FF by
-16.9 ps on 141 endpoints, most of them input ports such as ``wb_row[1]``
-into ``in_row_index[1]``, and hold at TT by 9.3 ps, and 65 pins stay over
-the slew limit at SS.
-All of them need larger cells or buffers, and so a detailed route that
-keeps the wires it is given, which the two routed runs above did not.
-The margins that the correlation points to were not tried, since either
-change reruns the tile from the placement or the floorplan.
-
-The sign-off configuration reads the tile from the base variant's folder,
-so the ECO's database was not judged by a sign-off run.
-Equivalence, LVS, DRC, gate-level simulation, power and IR drop were not
-run on it; leakage rises with the SLVT cells.
-The correlation figures come from one database, at SS in func only.
-
-On the leaf-gated tile
-----------------------
-
-The stage was run again, with the script of commit d38547d, on the tile
-routed on the leaf-gated tree (record sch_tile clock tree, section Routed
-and signed off):
+The Makefile, the sign-off configurations of both levels, the hand-off,
+flat timing and the final-netlist simulations now take the tile's final
+results from the variant.
+``make tile-eco-final`` found every stage key unchanged and rebuilt
+nothing, ``make tile-views`` wrote the four views from the variant's final
+database and SPEF, and ``make signoff-tile`` judged the variant:
 
 .. code-block:: text
 
-   [INFO FLW-0913] ECO start: setup -82.4 ps on 523 endpoints, hold 3.2 ps on 0 endpoints, 32 slew and 0 capacitance violations, 8.3% SLVT.
-   [INFO FLW-0913] ECO setup round 1, 1519 cells to SLVT: setup -40.0 ps on 11 endpoints, hold 3.0 ps on 0 endpoints, 30 slew and 0 capacitance violations, 11.8% SLVT.
-   [INFO FLW-0913] ECO setup round 2, 77 cells to SLVT: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 30 slew and 0 capacitance violations, 12.0% SLVT.
-   [INFO FLW-0913] ECO after slew repair: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 18 slew and 0 capacitance violations, 12.0% SLVT.
-
-A whole sign-off run judged the ECO's final database and GDS in a scratch
-checkout whose tile results pointed at the variant ``eco``.
-Setup, hold and the clocks check were met, and data slew stayed over the
-limit on 17 pins at SS, but the run ended SIGNOFF FAIL on routing, DRC and
-LVS, which the base variant of the same tile had passed but for one rule:
-
-.. code-block:: text
-
-   FAIL  slack        30 of 31 items passed
-           fail pending/*: nothing fails under the pending row sch_tile:slack: remove the row
-   OPEN  routing      5 of 19 items passed
-           fail rules/Corner_Spacing/M3: 6206 ...
-   FAIL  drc          2 of 9 items passed
-           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 13.116 7.443 um, ...
-           fail rule/M2.S.6: 326 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
-   FAIL  lvs          6 of 7 items passed
-           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS ...
-
-The script changes cell masters only (``replace_cell``), and the base
-variant's wires were clean, so the wires were changed between the swaps and
-the variant's GDS, in the ECO or in the final stage that the variant runs
-again; which of the two was not traced.
-Five of the six missing M2 items lie inside scan flops that were not
-swapped.
-Until that is found, the sign-off configuration, the views and the top keep
-taking the tile from the base variant.
-
-Wires of the ECO variant
-------------------------
-
-The variant's damage comes from the stage's own extraction.
-OpenROAD's ``extract_parasitics`` first puts every net's wire in the order
-of its resistance network, and that rewrite drops the detailed router's
-patch shapes and splits paths.
-The stage then wrote the database, so the variant's final stage, DEF and
-GDS all carried the rewritten wires.
-The swaps themselves change no wire.
-
-The base variant's routed database, loaded and extracted alone in a
-session with no swap, gave a DEF whose NETS section is the same, byte for
-byte, as that of the variant's final DEF, and before the extraction the
-same session gave the base variant's NETS section.
-The two databases compare as follows:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Base variant
-     - ECO variant, extraction written
-   * - nets flagged as ordered by extraction
-     - 0
-     - 42,781 of 42,781
-   * - patch rectangles (``RECT``) in the DEF's NETS section
-     - 88,062
-     - 0
-   * - path segments on M2, M3, M4, M5, M6
-     - 188,545, 218,543, 78,056, 27,039, 9,723
-     - 195,422, 228,019, 80,516, 27,615, 10,082
-   * - vias on V1 to V5
-     - 141,387, 306,128, 119,915, 33,748, 19,547
-     - the same
-   * - size of the final DEF
-     - 65.0 MB
-     - 31.2 MB
-
-An XOR of the top cell's metal in the two GDS files found metal only in
-the base variant, none only in the ECO variant: 37,487 pieces
-(14.70 um2) on M2, 11,919 (2.14 um2) on M3, 8,566 (6.31 um2) on M4,
-3,980 (3.02 um2) on M5 and 4 on M6.
-The GDS merge of the ECO variant also warned eight times on M2 that it
-joined paths with short end segments, which the base variant's merge did
-not; the six wires that ``gds/wires`` misses in the GDS were not mapped
-to those joins one by one.
-
-The stage now reads the extraction that the base variant's final stage
-made of the same database (``6_final.spef``), starts from that final
-database, and stops if any net's wire is flagged as ordered before it
-writes the database.
-``make tile-eco-final`` then rebuilt only the variant's stages:
-
-.. code-block:: text
-
-   [INFO FLW-0913] ECO start: setup -82.4 ps on 523 endpoints, hold 3.2 ps on 0 endpoints, 32 slew and 0 capacitance violations, 8.3% SLVT.
-   [INFO FLW-0913] ECO setup round 2, 77 cells to SLVT: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 30 slew and 0 capacitance violations, 12.0% SLVT.
-   [INFO FLW-0915] ECO: 5 drivers over the slew limit, 5 moved to SLVT.
-   [INFO FLW-0913] ECO after slew repair: setup 0.1 ps on 0 endpoints, hold 3.0 ps on 0 endpoints, 18 slew and 0 capacitance violations, 12.0% SLVT.
-
-The timing is that of the earlier run, as it should be, since the
-parasitics are the same extraction.
-The variant's final DEF now has the base variant's NETS section, byte for
-byte, the 1,601 swapped cells are the only differences in its
-COMPONENTS, the top cell's metal in its GDS equals the base variant's
-on every layer, and the merge gives no warning.
-A sign-off run with ``--only routing,drc,lvs`` on the variant's final
-database and GDS:
-
-.. code-block:: text
-
-   PASS  lvs          7 of 7 items passed, 74 s
-   OPEN  routing      5 of 6 items passed, 504 s
-           fail rules/Corner_Spacing/M4: 1 ...: _04495_ and net7431 at 84.516 2.148 um [open: ...]
-   PASS  drc          3 of 3 items passed, 703 s
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - ECO variant, extraction written
-     - ECO variant, extraction read
-     - Base variant
-   * - routing
-     - open, about 10,500 corner-spacing items on M2 to M6
-     - open, the base variant's one M4 item
-     - open, one M4 item
-   * - drc
-     - fail, ``gds/wires`` 6 and 12,666 markers in 6 rules
-     - pass
-     - pass
-   * - lvs
-     - fail, ``gds/wires`` 6
-     - pass
-     - pass
-
-The routed repair with new cells earlier in this record also extracted
-the database in its session before it routed, so its detailed route saw
-every net without its patches.
-That may explain its 870,028 violations, but it was not run again to
-show it.
-
-Slew repair by size and buffer
-------------------------------
-
-A trial of the stage went on, after the swaps, to size and buffer the
-drivers of nets with a pin over 290 ps and to route them again with an
-incremental global route and a detailed route.
-Unchanged cells were locked for the legalisation, fill cells were taken
-out and put back, the wires of every net of a changed cell were
-destroyed, and only nets without wires kept their guides, since the
-router routes every net that has guides.
-Nine drivers went up one or more sizes within their function and flavour
-(``place7047`` from BUFx10 to BUFx24, for example), and eight nets whose
-driver had no larger size got a BUFx6f for their slow loads, among them
-the enable net of the stage-one clock gates, driven by a BUFx24.
-The resizer's ``insert_buffer`` stopped with a segmentation fault while
-naming its cell, so the buffers were made in the database.
-Legalisation moved 17 cells by 0.7 um at most, and the slew estimate read
-no pin over the limit.
-
-The detailed route did not close:
-
-* With the 43 changed nets it stopped with DRT-1231 at
-  ``row[0].u_argmax.result_proposes$_DFF_P_/SE`` (net7518, not touched by
-  the changes), and again with 612 further nets, those with M1 or M2 wire
-  near a changed cell, routed as well.
-  A failed detailed route left the database without wires, so the route
-  cannot be tried again in the same session.
-* With net7518 routed again too, the route passed that point, but its
-  violations fell from 1,539 to 12 by the 19th iteration, stayed at 12
-  to the 32nd, and rose to 77, 332 and 1,244 by the 49th.
-  The run was stopped there, after 67 minutes of detailed route, and the
-  stage was left as it is above.
-
-The 12 lasting violations were not looked at, since the router writes
-its report only at the end.
-
-Whole sign-off on the variant
------------------------------
-
-A whole ``signoff run signoff/sch_tile.toml`` then judged the variant's
-final database and GDS in a checkout whose tile results pointed at the
-variant.
-It ended SIGNOFF FAIL with 23 checks passed:
-
-.. code-block:: text
-
-   OPEN  electrical   7 of 13 items passed, 245 s
+   PASS  slack        ...
+   OPEN  electrical   7 of 13 items passed, 394 s
            fail slew/func/SS: 17 pins over; worst wire8573/A 0.3541 ns (at most 0.32), ...
-           fail slew/func/TT: 10 pins over; worst wire8573/A 0.3577 ns (at most 0.32), ...
-           fail slew/func/FF: 12 pins over; worst wire8573/A 0.3661 ns (at most 0.32), ...
-   FAIL  slack        30 of 31 items passed, 248 s
-           fail pending/*: nothing fails under the pending row sch_tile:slack: remove the row
-   OPEN  routing      5 of 6 items passed, 808 s
-   PASS  drc          3 of 3 items passed, 1029 s
-   PASS  lvs          7 of 7 items passed, 134 s
+   OPEN  routing      5 of 6 items passed, 859 s
+           fail rules/Corner_Spacing/M4: 1 in .../violations.txt: _04495_ and net7431 at 84.516 2.148 um
    FAIL  record       11 of 16 items passed, 0 s
+   SIGNOFF FAIL sch_tile (not signed off): 25 passed; failed: record; open: routing, electrical; ...
 
-The shift mode repeats the slew lines of func.
-Setup is met by 0.1 ps at SS and hold by 3.0 ps at FF in both modes, so
-the slack check fails only on its pending row.
-Equivalence, gate-level simulation, the clocks check, power (13.134 mW)
-and IR drop (0.149%) pass, and DRC finds no violation.
-The record check fails on the figures that the leaf-gated tree and the
-ECO moved (cell area, power, setup slack, timed endpoints, wire length).
+The pending row ``sch_tile:slack`` was removed.
+The record check fails on the figures of the third build that the
+run table still holds (cell area 5,885 against 6,353.8 um2, power
+13.134 against 13.888 mW, setup slack, timed endpoints, wire length).
+The LEF written from the variant has the base variant's shapes; only
+the order of two rectangles differs.
 
 What is open
 ------------
@@ -519,7 +319,6 @@ all on the enable net of the stage-one clock gates (worst
 ``wire8573/A``) and on net6587, and the M4 corner-spacing item between
 ``_04495_`` and ``net7431`` stays, which the trial routed again among its
 nets.
-Both wait on an ECO detailed route that closes.
-The sign-off configuration, the views and the top still take the tile
-from the base variant, whose run keeps the pending row ``sch_tile:slack``;
-the switch to the variant was not made.
+Three repairs have been tried on the slew: a 20% margin at the global
+route's repair, threshold-voltage swaps of the drivers in the routed ECO,
+and the sized and buffered routed ECO above, whose route diverged.

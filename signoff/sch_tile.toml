@@ -3,8 +3,8 @@ design = "designs/sch_tile.json"
 
 [files]
 synth = "build/sch_tile/results/asap7/sch_tile/base/1_2_yosys.v"
-odb = "build/sch_tile/results/asap7/sch_tile/base/6_final.odb"
-gds = "build/sch_tile/results/asap7/sch_tile/base/6_final.gds"
+odb = "build/sch_tile/results/asap7/sch_tile/eco/6_final.odb"
+gds = "build/sch_tile/results/asap7/sch_tile/eco/6_final.gds"
 
 # The tile is tested where it stands, in the top's bench, which also holds
 # the top's register file.

@@ -10,7 +10,7 @@ gds = "build/sch_top/results/asap7/sch_top/eco/6_final.gds"
 [[macro]]
 name = "sch_tile"
 lef = "build/sch_tile/views/sch_tile.lef"
-gds = "build/sch_tile/results/asap7/sch_tile/base/6_final.gds"
+gds = "build/sch_tile/results/asap7/sch_tile/eco/6_final.gds"
 lib = { slow = "build/sch_tile/views/sch_tile_slow.lib", typical = "build/sch_tile/views/sch_tile_typical.lib", fast = "build/sch_tile/views/sch_tile_fast.lib" }
 
 [[macro]]

@@ -100,7 +100,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # final
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final.tcl
 export SKIP_REPORT_METRICS = 1
-TILE_GDS ?= $(TOP_ROOT)/build/sch_tile/results/asap7/sch_tile/base/6_final.gds
+TILE_GDS ?= $(TOP_ROOT)/build/sch_tile/results/asap7/sch_tile/eco/6_final.gds
 export ADDITIONAL_GDS = $(TILE_GDS)
 # The counter macros have no layout in the kit.
 export GDS_ALLOW_EMPTY = fakeregfile.*

@@ -54,6 +54,13 @@ runs and not yet in a whole build of both levels:
   commit 93474f8: the clocks check and hold are met, setup misses by
   82.4 ps (was 175.1 ps), data slew reaches 0.356 ns on 32 pins and one
   routing rule is broken (record sch_tile clock tree).
+- The tile's final results are those of its routed ECO (flow variant
+  `eco`), which the views, the top, the hand-off and sign-off take. Its
+  sign-off from `make signoff-tile` passes 25 checks with setup (+0.1 ps)
+  and hold (+3.0 ps) met, is open on data slew (0.354 ns on 17 pins) and
+  one M4 corner-spacing item, and fails the record check on the figures
+  that moved since the third build (record sch_tile routed ECO, section
+  The ECO variant in the chain).
 - The top's grid at the counter macros was changed and the macros stand in
   pairs between the bump rows; the grid-only drop at 1.25 times the
   measured power fell from 4.96% to 3.44% on VDD and from 5.14% to 3.82% on
@@ -107,8 +114,8 @@ commits.
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | 1,926 gcells overflowed in a trial from placement, setup -128.8 ps and hold -15.8 ps estimated (open); 38,492 gcells in the last whole build | record: sch_top routability; record: sch_top third build |
-| Tile timing, routed and extracted | sign-off slack | setup -82.4 ps at SS on 523 endpoints (open), hold +3.2 ps, met, on the leaf-gated tree; the routed ECO's threshold-voltage swaps meet setup (+0.1 ps) and hold, and since it reads the final extraction instead of extracting in its session its variant passes DRC and LVS with only the base's routing item; it is not yet in the chain, and data slew stays open on 17 pins (open); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile clock tree, routed and signed off; record: sch_tile routed ECO |
-| Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.356 ns at SS on 32 pins (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile clock tree, routed and signed off |
+| Tile timing, routed and extracted | sign-off slack | setup +0.1 ps at SS and hold +3.0 ps at FF, met, after the routed ECO's threshold-voltage swaps on the leaf-gated tree (-82.4 ps setup before them); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile routed ECO, section The ECO variant in the chain |
+| Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.354 ns at SS on 17 pins after the routed ECO (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile routed ECO, section The ECO variant in the chain |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
@@ -162,7 +169,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
 | `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
-| `make handoff` | the hand-off views of both levels from their final databases (the tile's base variant, the top's `eco`) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
+| `make handoff` | the hand-off views of both levels from their final databases (flow variant `eco` at both levels) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
 | `make top-pin-order`, `make top-check` | the top's pin table in `doc/pin_order.rst` from the floorplan database, and the check of the placed pins against it |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
 | `bash tests/run_bench.sh` | the bench's twelve runs in Verilator |
