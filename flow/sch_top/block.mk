@@ -56,9 +56,11 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 
 # The routing stages run on the tile's final views and GDS. The global
-# route is the project's own stage, which the flow's detailed route follows.
+# route is the project's own stage, which the flow's detailed route follows
+# only where it left no overflow.
 top-route: top-cts
 	$(MAKE) $(TOP_RESULTS)/5_1_grt.odb
+	python3 flow/sch_top/overflow.py $(TOP_LOGS)/5_1_grt.log
 	$(TOP_ORFS) route
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/sch_top/global_route.tcl

@@ -89,12 +89,9 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # detailed route
-# The route stops after its third pass (passes count from 0), with its
-# violations left for sign-off to count. The first pass took 24 to 32
-# minutes on 8 threads (record: sch_top routing over the tiles), and the
-# second cut the violations by a factor of three.
+# The route runs until no violation is left or to the router's last pass.
+# It starts only from a global route without overflow (global_route.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
-export DETAILED_ROUTE_END_ITERATION = 2
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # final
