@@ -103,6 +103,13 @@ top-layout-picture: $(TOP_FINAL)/6_final.gds
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 
+# hold buffers of the clock-tree database by region and end class, for the
+# run records
+.PHONY: top-hold-report
+top-hold-report: top-cts
+	HOLD_DB=$(TOP_RESULTS)/4_cts.odb taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit \
+		flow/sch_top/hold_report.tcl
+
 # netlist of the clock-tree database, for flat timing before the top is routed
 .PHONY: top-cts-netlist
 top-cts-netlist: top-cts

@@ -44,6 +44,13 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] cts_balance.tcl]
 detailed_placement
 
+# scan chains by clock leaf
+set lengths [scan_trace 4 {scan_in[%d]} {scan_out[%d]} 32]
+scan_order_by_leaf 32 4 {scan_in[%d]} {scan_out[%d]}
+if {[scan_trace 4 {scan_in[%d]} {scan_out[%d]} 32] ne $lengths} {
+    error "cts: the top's chains changed length when ordered by clock leaf"
+}
+
 # port budgets against the balanced tree
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement

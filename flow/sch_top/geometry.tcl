@@ -143,3 +143,25 @@ proc ::floorplan::bumps {} {
     return $found
 }
 
+# region of the floorplan document at a point
+proc ::floorplan::region {x y} {
+    namespace upvar ::floorplan west_column west_column trunk trunk width width east_strip east_strip \
+        half_height half_height row_gap row_gap pair_height pair_height tile_width tile_width \
+        tile_height tile_height row row channel channel
+    set tile_row [::floorplan::snap $tile_height $row]
+    set south_channel [expr {$trunk + $tile_row}]
+    set north_channel [expr {$half_height + $row_gap + $tile_row}]
+    if {$x < $west_column} {
+        return "west column"
+    } elseif {$y < $trunk} {
+        return trunk
+    } elseif {$x >= $width - $east_strip} {
+        return "east strip"
+    } elseif {$y >= $half_height && ($x >= $west_column + $tile_width || $y >= $half_height + $row_gap + $pair_height)} {
+        return "north region"
+    } elseif {($y >= $south_channel && $y < $south_channel + $channel)
+              || ($y >= $north_channel && $y < $north_channel + $channel)} {
+        return channels
+    }
+    return "column and row gaps"
+}

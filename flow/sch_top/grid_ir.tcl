@@ -99,29 +99,6 @@ while {[gets $file line] >= 0} {
 close $file
 puts [format "grid_ir: measured power %.2f mW, tiles at %.3f mW, macros with %.1f mW added" $total_mw $tile_mw $ram_added_mw]
 
-# regions of the floorplan document
-proc region {x y} {
-    namespace upvar ::floorplan west_column west_column trunk trunk width width east_strip east_strip \
-        half_height half_height row_gap row_gap pair_height pair_height tile_width tile_width \
-        tile_height tile_height row row channel channel
-    set tile_row [::floorplan::snap $tile_height $row]
-    set south_channel [expr {$trunk + $tile_row}]
-    set north_channel [expr {$half_height + $row_gap + $tile_row}]
-    if {$x < $west_column} {
-        return "west column"
-    } elseif {$y < $trunk} {
-        return trunk
-    } elseif {$x >= $width - $east_strip} {
-        return "east strip"
-    } elseif {$y >= $half_height && ($x >= $west_column + $tile_width || $y >= $half_height + $row_gap + $pair_height)} {
-        return "north region"
-    } elseif {($y >= $south_channel && $y < $south_channel + $channel)
-              || ($y >= $north_channel && $y < $north_channel + $channel)} {
-        return channels
-    }
-    return "column and row gaps"
-}
-
 # breakdown by region and class
 set classes {clock hold repair registers logic macros tiles}
 set regions {"west column" trunk channels "column and row gaps" "east strip" "north region"}
@@ -131,7 +108,7 @@ foreach cell $cells {
     if {$class eq "tiles"} {
         set where tiles
     } else {
-        set where [region $x $y]
+        set where [::floorplan::region $x $y]
     }
     dict set sums "$where,$class" [expr {$mw + ([dict exists $sums "$where,$class"] ? [dict get $sums "$where,$class"] : 0.0)}]
 }
@@ -198,7 +175,7 @@ foreach row [$block getRows] {
                 $iterm connect [$block findNet VSS]
             }
         }
-        dict lappend loads [region [expr {double($x) / $units}] [expr {double([$box yMin]) / $units}]] $inst
+        dict lappend loads [::floorplan::region [expr {double($x) / $units}] [expr {double([$box yMin]) / $units}]] $inst
     }
 }
 

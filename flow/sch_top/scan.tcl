@@ -68,3 +68,112 @@ proc scan_stitch_from {first chain_count in_pattern out_pattern buffer} {
     utl::info FLW 903 "Scan: top chains $first to [expr {$first + $chain_count - 1}] of [join $lengths {, }] flops."
     return $lengths
 }
+
+# Flops of one chain in their order, from its scan input port.
+proc scan_chain_flops {in_name out_name} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $in_name] getNet]
+    set flops {}
+    while 1 {
+        set reached [scan_reach $net]
+        set next {}
+        set at_end 0
+        foreach item $reached {
+            if {[string match *dbBTerm* $item]} {
+                set at_end [expr {$at_end || [$item getName] eq $out_name}]
+            } else {
+                lappend next [$item getInst]
+            }
+        }
+        if {$at_end && ![llength $next]} {
+            return $flops
+        }
+        if {$at_end || [llength $next] != 1} {
+            error "scan: $in_name reaches [llength $next] scan inputs after [llength $flops] flops"
+        }
+        lappend flops [lindex $next 0]
+        set net [[[lindex $next 0] findITerm QN] getNet]
+    }
+}
+
+# Orders each top chain so that the flops of one clock leaf follow each
+# other, in the order in which the chain first reaches each leaf. Stitched
+# at placement, a chain ran by position across the leaves of the balanced
+# tree, and every link between two leaves took hold buffers: on the clock
+# tree database of the chain order by position, 4,842 of the 10,847 hold
+# buffers ended at a scan input. A buffer that fed only a moved scan input
+# is removed.
+proc scan_order_by_leaf {first chain_count in_pattern out_pattern} {
+    set block [ord::get_db_block]
+    set links 0
+    set leaves 0
+    set removed 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set port [expr {$first + $chain}]
+        set out_name [format $out_pattern $port]
+        set flops [scan_chain_flops [format $in_pattern $port] $out_name]
+
+        # leaf groups in order of first reach
+        set groups [dict create]
+        foreach inst $flops {
+            dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+        }
+        set order [concat {*}[dict values $groups]]
+        incr leaves [dict size $groups]
+
+        # the chain's two ends
+        # Repair may have put buffers between the last flop and the scan
+        # output's buffer, which then lose their load and are removed.
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+        set tail [[$block findInst scan_out_buffer_$port] findITerm A]
+        set last [[[lindex $flops end] findITerm QN] getNet]
+        set net [$tail getNet]
+        while {$net ne $last} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+                error "scan: chain $port reaches its output through more than buffers"
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+
+        # stitch again
+        set stale {}
+        set previous $head
+        foreach inst $order {
+            set pin [$inst findITerm SI]
+            if {[$pin getNet] ne $previous} {
+                lappend stale [[$pin getNet] getName]
+                $pin disconnect
+                $pin connect $previous
+                incr links
+            }
+            set previous [[$inst findITerm QN] getNet]
+        }
+        if {[$tail getNet] ne $previous} {
+            lappend stale [[$tail getNet] getName]
+            $tail disconnect
+            $tail connect $previous
+        }
+
+        # buffers left without a load
+        while {[llength $stale]} {
+            set net [$block findNet [lindex $stale 0]]
+            set stale [lrange $stale 1 end]
+            if {$net eq "NULL"} continue
+            set loads [llength [$net getBTerms]]
+            foreach iterm [$net getITerms] {
+                incr loads [$iterm isInputSignal]
+            }
+            if {$loads} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} continue
+            set inst [$driver getInst]
+            lappend stale [[[$inst findITerm A] getNet] getName]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    utl::info FLW 904 "Scan: top chains ordered by clock leaf over $leaves leaves, $links scan inputs moved,\
+        $removed buffers removed."
+}
