@@ -90,7 +90,7 @@ export CAP_MARGIN = 20
 
 # detailed route
 # The route runs until no violation is left or to the router's last pass.
-# It starts only from a global route without overflow (global_route.tcl).
+# It starts only from a global route without overflow (make top-route).
 export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/fill.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -27,17 +27,19 @@ proc column_span {column} {
 # Left free, global placement drew the counter unit's grant history, which
 # is loaded from the wbus history register, to the west junction, where
 # with its hold buffers it packed the trunk and the global route
-# overflowed. The plan puts the counter unit in the west column, so the
-# grant history goes to the column's foot, east of the counter macros and
-# their halo.
+# overflowed. Anchored in the west column beside the counter macros, it
+# filled the column's foot to 67-77% with up to 91 hold buffers in 10 um,
+# and the route overflowed there both ways. It goes to the trunk's west
+# end instead, below the drop and merge rows, east of the macros' halo
+# and under the west pair column's first quarter, which placement had left
+# at 1-23%.
 set column_west [expr {2 * $::floorplan::margin + $::floorplan::ram_width + 1.08 + $::floorplan::margin}]
-set column_east [expr {$::floorplan::west_column - $::floorplan::margin}]
-set history_top [expr {$::floorplan::trunk + 36.0}]
+set history_east [expr {$trunk_west + $::floorplan::tile_width / 4.0}]
 
 # anchor boxes, first match wins: x from, x to, y from, y to (um)
 set anchors [list \
-    u_voq_ctr.grant_* [list $column_west $column_east $::floorplan::margin $history_top] \
-    u_voq_ctr.select_hot* [list $column_west $column_east $::floorplan::margin $history_top] \
+    u_voq_ctr.grant_* [list $column_west $history_east $::floorplan::margin $junction_bottom] \
+    u_voq_ctr.select_hot* [list $column_west $history_east $::floorplan::margin $junction_bottom] \
     u_wbus.u_drop_west/* [concat [column_span 0] $drop_bottom $top] \
     u_wbus.u_drop_middle/* [concat [column_span 1] $drop_bottom $top] \
     u_wbus.u_drop_east/* [concat [column_span 2] $drop_bottom $top] \
