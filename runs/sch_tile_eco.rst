@@ -311,6 +311,30 @@ run table still holds (cell area 5,885 against 6,353.8 um2, power
 The LEF written from the variant has the base variant's shapes; only
 the order of two rectangles differs.
 
+Fitted layer RC in the estimates
+--------------------------------
+
+A fourth attempt on the slew went to its cause in the estimates: a trial
+replaced the platform's layer RC of M2 to M6 by the fitted values of the
+table above and the signal wire estimate by 42.6 ohm/um and 0.233 fF/um,
+for the tile only, and rebuilt it from the floorplan to its ECO on 4
+threads.
+Its global route's repair found 84 slew and 8 capacitance violations and
+inserted 192 buffers (80, 5 and 188 on the base variant), and its
+detailed route ended with no violation after 1 hour 16 minutes.
+The routed result was worse than the base variant's on both counts:
+
+.. code-block:: text
+
+   [INFO FLW-0913] ECO start: setup -148.1 ps on 733 endpoints, hold 2.6 ps on 0 endpoints, 34 slew and 0 capacitance violations, 8.2% SLVT.
+   [INFO FLW-0913] ECO after slew repair: setup -107.9 ps on 316 endpoints, hold 2.6 ps on 0 endpoints, 29 slew and 0 capacitance violations, 12.0% SLVT.
+
+The worst setup paths start at ``in_stage4`` and end at
+``u_state.pair_weight[159]``, as on the base variant before its tree was
+gated at the leaves.
+The trial's views and sign-off were not made, and the change was not
+kept.
+
 What is open
 ------------
 
@@ -319,6 +343,7 @@ all on the enable net of the stage-one clock gates (worst
 ``wire8573/A``) and on net6587, and the M4 corner-spacing item between
 ``_04495_`` and ``net7431`` stays, which the trial routed again among its
 nets.
-Three repairs have been tried on the slew: a 20% margin at the global
+Four repairs have been tried on the slew: a 20% margin at the global
 route's repair, threshold-voltage swaps of the drivers in the routed ECO,
-and the sized and buffered routed ECO above, whose route diverged.
+the sized and buffered routed ECO above, whose route diverged, and the
+fitted layer RC in the estimates, which routed 34 pins over.

@@ -61,7 +61,11 @@ foreach via [[ord::get_db_tech] getVias] {
 # The route is resistance-aware, so that long nets take the lower-resistance
 # upper layers. On the same clock-tree database, the first route's setup
 # estimate went from -377.5 to -297.0 ps and hold from -97.1 to -33.4 ps.
-global_route -resistance_aware -allow_congestion -congestion_iterations 5 -verbose \
+# Twenty extra iterations clear the last few overflowed gcells without
+# detours; fifty on a route that overflowed on 1,590 gcells cleared all but
+# nine and took setup from -198.3 to -1,295.8 ps in detours
+# (record sch_top routability).
+global_route -resistance_aware -allow_congestion -congestion_iterations 20 -verbose \
   -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
 foreach property $tagged {
   odb::dbProperty_destroy $property
