@@ -505,6 +505,96 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top routability
+   * - tile, routed ECO variant in the chain, make signoff-tile
+     - sign-off
+     - +0.1
+     - 0
+     - +3.0
+     - 
+     - pass
+     - 5,885
+     - sch_tile routed ECO
+   * - tile with fitted layer RC in the estimates
+     - routed ECO
+     - -107.9
+     - -11,010
+     - +4.8
+     - 
+     - 
+     - 6,029
+     - sch_tile routed ECO
+   * - top chain build, commit 359de04
+     - global route, stopped by the overflow check
+     - -128.8
+     - -9,413
+     - -15.8
+     - 1,926
+     - 
+     - 
+     - sch_top routability
+   * - top with 50 router iterations, trial J
+     - global route, first
+     - -1,295.8
+     - -456,551
+     - -48.3
+     - 9
+     - 
+     - 
+     - sch_top routability
+   * - top at placement density 0.45, trial K5
+     - global route, first
+     - -215.3
+     - -29,734
+     - -30.3
+     - 1,691
+     - 
+     - 
+     - sch_top routability
+   * - top with the chains ordered by clock leaf, trial L
+     - global route
+     - -186.4
+     - -27,703
+     - -5.4
+     - 566
+     - 
+     - 
+     - sch_top routability
+   * - top, trial L with SI at the shift period, trial L2
+     - global route
+     - -166.0
+     - -24,608
+     - -14.2
+     - 617
+     - 
+     - 
+     - sch_top routability
+   * - top, trial L2 with the grant history in the trunk, trial M
+     - global route
+     - -77.5
+     - -10,882
+     - -5.0
+     - 34
+     - 
+     - 
+     - sch_top routability
+   * - top, trial M with 10 router iterations, trial M10
+     - global route
+     - -105.0
+     - -16,746
+     - -16.1
+     - 3
+     - 
+     - 
+     - sch_top routability
+   * - top, trial M with 20 router iterations, trial M20
+     - global route
+     - -125.8
+     - -7,316
+     - -12.0
+     - 0
+     - 
+     - 
+     - sch_top routability
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

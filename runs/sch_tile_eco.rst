@@ -305,6 +305,11 @@ database and SPEF, and ``make signoff-tile`` judged the variant:
    SIGNOFF FAIL sch_tile (not signed off): 25 passed; failed: record; open: routing, electrical; ...
 
 The pending row ``sch_tile:slack`` was removed.
+A second whole run, with ``--record``, on commit a2d6f62 (whose tile
+files are those of the switch) wrote the tile's rows of
+``runs/signoff.csv`` and ended
+``SIGNOFF OPEN sch_tile (not signed off): 25 passed; open: routing,
+electrical``, with the same figures.
 The record check fails on the figures of the third build that the
 run table still holds (cell area 5,885 against 6,353.8 um2, power
 13.134 against 13.888 mW, setup slack, timed endpoints, wire length).

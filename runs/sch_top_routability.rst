@@ -171,3 +171,194 @@ limit (25.6 GB) while other runs shared it.
 The third pass, the final stages and a sign-off run of the trial were not
 reached, so its routed timing, DRC and LVS are not known.
 
+Hold buffers and the scan chains
+--------------------------------
+
+The flow's global route now stops ``make top-route`` on any overflow
+(``flow/sch_top/overflow.py`` reads the last congestion table of the
+stage's log), and the detailed route has no pass limit.
+Run from a clean build folder on commit 359de04, the chain reproduced trial
+H to the gcell (first route 1,590 gcells, setup -198.29 ps) and stopped at
+the check:
+
+.. code-block:: text
+
+   overflow: 1926 gcells (M2 257, M3 199, M4 325, M5 186, M6 889, M7 70); no detailed route from this global route
+
+Two trials tried the router and the placement first, on 4 threads.
+With 50 extra iterations instead of 5 on trial H's clock-tree database
+(trial J) the first route ended at
+9 gcells, but its wire grew by 11% in detours and setup on its parasitics
+fell from -198.3 to -1,295.8 ps, and to -1,419.6 ps after the clock
+balance; it was stopped.
+A placement density of 0.45 instead of 0.60, built from the floorplan
+(trial K5), spread the cells
+and left the first route at 1,691 gcells with setup at -215.3 ps, so the
+overflow does not come from local cell density.
+
+The congestion report of trial H names 17,041 nets in its overflowed
+gcells, 44% of them nets of inserted buffers (``netNNNN``) and 39% logic
+nets.
+``flow/sch_top/hold_report.tcl`` (``make top-hold-report``) counts the
+hold buffers of a clock-tree database by region and by the class of the
+pin that each chain of them ends at.
+On the chain's clock-tree database (identical to trial H's), 4,842 of the
+10,847 end at a scan input, 3,156 of them in the trunk:
+
+.. code-block:: text
+
+   hold_report: 10847 hold buffers in build/sch_top/results/asap7/sch_top/base/4_cts.odb
+   hold_report: region                     data  scan in  scan en    macro     tile  gate en     port    logic    mixed    total
+   hold_report: west column                 615     1483        0      782        0        0        0     1879     1147     5906
+   hold_report: trunk                       328     3156        1        0        0        0        0      635      588     4708
+   hold_report: channels                      0      159        0        0        0        0        0       10       20      189
+   hold_report: column and row gaps           0       44        0        0        0        0        0        0        0       44
+
+The top's four chains are stitched at placement by position, so a link
+joins two registers on different leaves of the balanced tree about as
+often as not, and 5% of derating on the branches that they do not share
+is more than the flop's clock-to-output.
+The clock-tree stage now orders each chain by clock leaf, in the order in
+which the chain first reaches each leaf, before hold repair (commit
+f9006be): 493 leaves, 4,948 scan inputs moved, 557 buffers that had fed
+only a moved scan input removed, chain lengths checked.
+A scan input captures only in the shift mode, whose clock has ten times
+the period, so the flow SDC now holds SI setup to ten cycles and hold to
+the launch edge, as the shift mode's constraints do; trial L ran without
+that and trial L2 with it, both from the chain build's placement.
+The scan shift simulation passes through all 36 chains of trial L2's
+clock-tree database.
+
+.. code-block:: text
+
+   hold_report: 6126 hold buffers in .../trialL2/sch_top/results/asap7/sch_top/base/4_cts.odb
+   hold_report: region                     data  scan in  scan en    macro     tile  gate en     port    logic    mixed    total
+   hold_report: west column                 637      184        0      969        0        0        0     2337      257     4384
+   hold_report: trunk                       438      249        1        0        0        0        0      954       72     1714
+   hold_report: channels                      0        2        0        0        0        0        0       22        0       24
+   hold_report: column and row gaps           0        4        0        0        0        0        0        0        0        4
+
+What is left overflows at the foot of the west column, at x = 0 to 50 um
+and y = 25 to 75 um, 229 gcells horizontal and 225 vertical of trial L's
+458; the east junction has 4.
+That is where the grant history was anchored in trial H: the 10 um boxes
+beside the macros hold 67 to 77% cells and up to 91 hold buffers each,
+and most of the west column's remaining hold buffers end at logic (2,337)
+and at the macros' inputs (969).
+
+The grant history at the trunk's west end
+-----------------------------------------
+
+Trial M moved the grant history's anchor box out of the column, to the
+trunk's west end below the drop and merge rows, from the west column's
+halo to a quarter of the west pair column's width (commit 8a7fcd0), and
+was built from the floorplan with the chains ordered by clock leaf.
+The tree stage's setup fell to -105.4 ps (-60.5 ps in trial L2), on the
+same path from the grant history into ``u_voq_ctr.slot_hits``, which is
+now longer, and it inserted 6,385 hold buffers.
+The first route overflowed on 26 gcells and the route after repair on 34
+(M2 5, M4 12, M5 2, M6 15).
+Of the first route's 24 reported gcells, 14 are crossings of single
+counter nets (``u_voq_ctr.slot_net[31]`` among them) through gcells of
+no horizontal capacity in the gap between the west column and the west
+pair, 6 lie at the east junction with one or two wires too many, and 3 at
+the arrival pins on the west edge.
+
+Router iterations on a small overflow
+-------------------------------------
+
+With the overflow down to a few gcells, more extra iterations no longer
+make detours.
+On trial M's clock-tree database (commit a2d6f62 takes 20):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extra iterations
+     - 5 (trial M)
+     - 10 (trial M10)
+     - 20 (trial M20)
+   * - first route, overflow (gcells)
+     - 26
+     - 2
+     - 0
+   * - first route, setup / hold (ps)
+     - -137.3 / +0.0
+     - -135.5 / -2.8
+     - -26.3 / -9.1
+   * - after the clock balance, setup (ps)
+     - -119.5
+     - -126.8
+     - -201.9
+   * - after repair, overflow (gcells)
+     - 34
+     - 3
+     - 0
+   * - after repair, setup / hold (ps)
+     - -77.5 / -5.0
+     - -105.0 / -16.1
+     - -125.8 / -12.0
+   * - routing demand after repair (tracks)
+     - 1,916,901
+     - 1,919,855
+     - 1,882,725
+
+Trial M20 is the first global route of the top without overflow, and
+``flow/sch_top/overflow.py`` passes it.
+Its clock balance on the route took setup from -26.3 to -201.9 ps, which
+repair brought back to -125.8 ps; that step was not looked into.
+The floorplan document's track tables are now drawn from its guides.
+With no overflowed gcell, its congestion report is empty, so no
+congestion map was drawn.
+
+Summary of the trials in this section, all on global-route parasitics
+after repair unless a stage is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold buffers
+     - Overflow (gcells)
+     - Setup / hold (ps)
+   * - chain build, commit 359de04
+     - none (as trial H)
+     - 10,847
+     - 1,926
+     - -128.8 / -15.8
+   * - J
+     - 50 router iterations
+     - 10,847
+     - 9, first route
+     - -1,295.8 / -48.3, first route
+   * - K5
+     - placement density 0.45
+     - 12,648
+     - 1,691, first route
+     - -215.3 / -30.3, first route
+   * - L
+     - chains by clock leaf
+     - 6,126
+     - 566
+     - -186.4 / -5.4
+   * - L2
+     - L and SI at the shift period
+     - 6,126
+     - 617
+     - -166.0 / -14.2
+   * - M
+     - L2 and the grant history in the trunk
+     - 6,385
+     - 34
+     - -77.5 / -5.0
+   * - M10
+     - M and 10 router iterations
+     - 6,385
+     - 3
+     - -105.0 / -16.1
+   * - M20
+     - M and 20 router iterations
+     - 6,385
+     - 0
+     - -125.8 / -12.0

@@ -32,12 +32,14 @@ after its third pass with 66,796 violations, which leaves 51,481 routing
 rule violations and 709 shorts.
 Flat timing on the same build gives -196.6 ps setup, hold -19.9 ps in func
 and -22.0 ps in shift.
-`runs/signoff.csv` holds that build's timing and power figures and an
-earlier build's cell area and wire length, so the next whole run's record
-check will fail on them until it is run with `--record`.
+`runs/signoff.csv` holds the tile's figures from its sign-off run with
+`--record` on its routed ECO variant (commit a2d6f62, below), and the top's
+from the third build and an earlier build's cell area and wire length, so
+the top's next run's record check will fail on them until it is run with
+`--record`.
 
-Since that build the flow has changed in six places, each judged in trial
-runs and not yet in a whole build of both levels:
+Since that build the flow has changed in the places below, each judged in
+trial runs and not yet in a whole build of both levels:
 
 - The top's clock is distributed by a trunk built from the floorplan
   (floorplan document, Clock distribution). On the third build's placement
@@ -56,11 +58,11 @@ runs and not yet in a whole build of both levels:
   routing rule is broken (record sch_tile clock tree).
 - The tile's final results are those of its routed ECO (flow variant
   `eco`), which the views, the top, the hand-off and sign-off take. Its
-  sign-off from `make signoff-tile` passes 25 checks with setup (+0.1 ps)
-  and hold (+3.0 ps) met, is open on data slew (0.354 ns on 17 pins) and
-  one M4 corner-spacing item, and fails the record check on the figures
-  that moved since the third build (record sch_tile routed ECO, section
-  The ECO variant in the chain).
+  sign-off with `--record` on commit a2d6f62 ends SIGNOFF OPEN: 25 checks
+  pass with setup (+0.1 ps) and hold (+3.0 ps) met, and data slew
+  (0.354 ns on 17 pins) and one M4 corner-spacing item stay open (record
+  sch_tile routed ECO, section The ECO variant in the chain). Four repairs
+  of the slew have been tried and are listed there.
 - The top's grid at the counter macros was changed and the macros stand in
   pairs between the bump rows; the grid-only drop at 1.25 times the
   measured power fell from 4.96% to 3.44% on VDD and from 5.14% to 3.82% on
@@ -72,11 +74,20 @@ runs and not yet in a whole build of both levels:
   32d23a6). On the clock-tree database of the trial on the tile's new views
   the overflow fell from 22,345 to 2,251 gcells, setup on the global route
   from -285.9 to -143.7 ps and hold from -130.7 to -16.6 ps.
-- The counter unit's grant history is anchored at the foot of the west
-  column, out of the trunk's west junction (commit a68ae50). From
-  placement, the global route then overflows on 1,926 gcells, at the
-  selector and in the west column, with setup at -128.8 ps and hold at
-  -15.8 ps (record sch_top routability).
+- The counter unit's grant history is anchored out of the trunk's west
+  junction (commit a68ae50), first at the foot of the west column, where
+  the global route overflowed on 1,926 gcells, and now at the trunk's west
+  end (commit 8a7fcd0).
+- The top's scan chains are ordered by clock leaf before hold repair
+  (commit f9006be). Stitched by position, 4,842 of the tree stage's 10,847
+  hold buffers ended at a scan input; ordered by leaf, the stage inserts
+  6,126, 439 of them at scan inputs, and the scan shift simulation passes
+  on the reordered database.
+- The global route takes twenty extra iterations (commit a2d6f62), and
+  `make top-route` stops on any overflow left. With the two changes above,
+  trial M20 is the first global route of the top without overflow, with
+  setup at -125.8 ps and hold at -12.0 ps on its parasitics (record
+  sch_top routability, section Router iterations on a small overflow).
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
@@ -113,7 +124,7 @@ commits.
 | Static IR drop, both levels | 3% at 1.25 times peak power | 4.89% VDD, 5.40% VSS, the sum of both levels' worst drops on the final databases (open) | record: sch_top static IR drop at the counter macros |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top global route | no overflow | 1,926 gcells overflowed in a trial from placement, setup -128.8 ps and hold -15.8 ps estimated (open); 38,492 gcells in the last whole build | record: sch_top routability; record: sch_top third build |
+| Top global route | no overflow | none in trial M20 from the floorplan on the flow of commit a2d6f62, setup -125.8 ps and hold -12.0 ps estimated; 38,492 gcells in the last whole build | record: sch_top routability, section Router iterations on a small overflow; record: sch_top third build |
 | Tile timing, routed and extracted | sign-off slack | setup +0.1 ps at SS and hold +3.0 ps at FF, met, after the routed ECO's threshold-voltage swaps on the leaf-gated tree (-82.4 ps setup before them); setup -175.1 ps and hold -16.8 ps in the last whole build | record: sch_tile routed ECO, section The ECO variant in the chain |
 | Tile clock and data slew | 60 ps clock, 320 ps data | clock slew met on the leaf-gated tree, data slew 0.354 ns at SS on 17 pins after the routed ECO (open); 184.3 ps clock and 452.8 ps data in the last whole build | record: sch_tile routed ECO, section The ECO variant in the chain |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
@@ -121,7 +132,7 @@ commits.
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
 | Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
-| Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E |
+| Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers, and 6,126 to 6,385 with the chains ordered by clock leaf; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E; record: sch_top routability, trials L2 and M |
 | Top timing, routed and extracted | sign-off slack | setup -230.4 ps at SS after the ECO, hold -17.4 ps at FF in both modes, hold at SS met (open) | record: sch_top third build; record: sch_top threshold-voltage ECO |
 | Top clocks | 60 ps clock slew, ports 50 ps from the mean | 114.6 ps clock slew at TT on 47 pins (open), port registers met | record: sch_top third build |
 | Flat timing, both modes | sign-off slack | setup -196.6 ps at SS, hold -19.9 ps at FF in func and -22.0 ps in shift, -1.8 ps at SS, on the final netlists and SPEF of both levels from a clean checkout (open) | record: sch_top third build |
@@ -164,12 +175,13 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make tile-picture` | picture of the routed tile from its GDS, `build/sch_tile/final.png` |
 | `make top-layout-picture` | picture of the routed top from its GDS, `build/sch_top/final.png` |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
-| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing, and final stage with the threshold-voltage ECO (flow variant `eco`) |
+| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing (which stops after the global route if it leaves any overflow), and final stage with the threshold-voltage ECO (flow variant `eco`) |
 | `make top-ir` | grid-only IR analysis of the top |
 | `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
 | `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
 | `make handoff` | the hand-off views of both levels from their final databases (flow variant `eco` at both levels) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
+| `make top-hold-report` | the hold buffers of the top's clock-tree database by region and by the class of pin that each chain of them ends at |
 | `make top-pin-order`, `make top-check` | the top's pin table in `doc/pin_order.rst` from the floorplan database, and the check of the placed pins against it |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
 | `bash tests/run_bench.sh` | the bench's twelve runs in Verilator |
