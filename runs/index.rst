@@ -595,6 +595,15 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sch_top routability
+   * - top, detailed route of trial M20
+     - detailed route, 59 passes
+     - 
+     - 
+     - 
+     - 0
+     - 10 router violations
+     - 
+     - sch_top routability
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

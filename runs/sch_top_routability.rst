@@ -362,3 +362,39 @@ after repair unless a stage is named:
      - 6,385
      - 0
      - -125.8 / -12.0
+
+Detailed route of trial M20
+---------------------------
+
+The flow's detailed route, with no pass limit, ran on trial M20's global
+route on 10 threads.
+It took 1 hour 43 minutes, and its peak memory was 47.1 GB, the whole of
+the machine's; no other run shared it.
+Violations after each pass:
+
+.. code-block:: text
+
+   28914 5578 4387 314 163 128 117 114 113 103 89 70 68 68 24 24 15 20 19 19
+   19 15 15 15 15 16 16 14 14 14 14 14 14 14 14 14 14 14 14 14 50 45 45 45 45
+   11 11 11 11 11 11 11 11 11 11 11 10 10 10
+
+Trial H's route, on a global route that overflowed on 1,926 gcells, had
+left 37,921 and 12,117 after its first two passes, and the third build's
+66,796 after its third.
+The 10 left are on M6, 9 shorts and 1 metal spacing, each between a wire
+of a pair's candidate bus (``pair_cand_data``) or one other net and the
+obstruction of a tile (``u_tile0``, ``u_tile1``, ``u_tile4``,
+``u_tile6``) or a VDD or VSS strap, for example:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: inst:u_tile0 net:pair_cand_data\[755\]
+     bbox = (154.9970, 36.0960) - (155.9470, 36.1280) on Layer M6
+
+Their cause was not looked into.
+The final stage, extraction, the threshold-voltage ECO and a sign-off run
+of the trial were not reached this session, so its routed timing, DRC
+and LVS are not known.
+The trial's databases are those of the committed flow of commit a2d6f62,
+built on 4 threads up to the global route, and not the build folder's.

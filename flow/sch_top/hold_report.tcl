@@ -1,7 +1,3 @@
-# Hold buffers of the top by region and by the class of the pin that each
-# chain of them ends at, for the run records. The figures come from the
-# database alone; the chain's start is the first cell before it that is no
-# hold buffer.
 source [file join [file dirname [info script]] geometry.tcl]
 read_db $::env(HOLD_DB)
 ::floorplan::derive

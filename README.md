@@ -88,6 +88,9 @@ trial runs and not yet in a whole build of both levels:
   trial M20 is the first global route of the top without overflow, with
   setup at -125.8 ps and hold at -12.0 ps on its parasitics (record
   sch_top routability, section Router iterations on a small overflow).
+  The detailed route from it ended after 59 passes with 10 violations,
+  all on M6 between bus wires and tile obstructions or straps, against
+  66,796 in the third build; its final stage and sign-off were not run.
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
@@ -130,7 +133,7 @@ commits.
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | GDS streamed; 51,481 routing rule violations and 709 shorts traced in the GDS after three detailed-route passes (open) | record: sch_top third build |
+| Top routing and GDS | routed, no DRC | 10 router violations (9 shorts, 1 spacing, all M6) after 59 passes in trial M20, not yet through the final stage (open); GDS streamed in the third build with 51,481 routing rule violations and 709 shorts traced in the GDS | record: sch_top routability, section Detailed route of trial M20; record: sch_top third build |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
 | Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers, and 6,126 to 6,385 with the chains ordered by clock leaf; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E; record: sch_top routability, trials L2 and M |
 | Top timing, routed and extracted | sign-off slack | setup -230.4 ps at SS after the ECO, hold -17.4 ps at FF in both modes, hold at SS met (open) | record: sch_top third build; record: sch_top threshold-voltage ECO |
