@@ -393,8 +393,10 @@ obstruction of a tile (``u_tile0``, ``u_tile1``, ``u_tile4``,
      bbox = (154.9970, 36.0960) - (155.9470, 36.1280) on Layer M6
 
 Their cause was not looked into.
-The final stage, extraction, the threshold-voltage ECO and a sign-off run
-of the trial were not reached this session, so its routed timing, DRC
-and LVS are not known.
+The flow's final stage (fill and final report) then ran in 5.5 minutes
+and wrote the final database, netlist and SPEF; the threshold-voltage ECO,
+timing on that extraction, the GDS and a sign-off run of the trial were
+not reached this session, so its routed timing, DRC and LVS are not
+known.
 The trial's databases are those of the committed flow of commit a2d6f62,
 built on 4 threads up to the global route, and not the build folder's.

@@ -90,7 +90,8 @@ trial runs and not yet in a whole build of both levels:
   sch_top routability, section Router iterations on a small overflow).
   The detailed route from it ended after 59 passes with 10 violations,
   all on M6 between bus wires and tile obstructions or straps, against
-  66,796 in the third build; its final stage and sign-off were not run.
+  66,796 in the third build; its final stage ran, and its ECO, GDS and
+  sign-off were not run.
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
