@@ -37,7 +37,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 	WORK_HOME=$(TILE_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 TILE_RTL = $(wildcard rtl/tile/* rtl/common/*) $(VERILOG_FILES)
 # Reports and views have keys of their own and are kept out of the stages'.
-TILE_LIBRARY = $(filter-out flow/lib/report.tcl flow/lib/views.tcl,$(wildcard flow/lib/*.tcl)) flow/sch_tile/setup.tcl
+TILE_LIBRARY = $(filter-out flow/lib/report.tcl flow/lib/views.tcl flow/lib/eco_route.tcl flow/lib/extract.tcl,$(wildcard flow/lib/*.tcl)) flow/sch_tile/setup.tcl
 
 .PHONY: tile tile-synth tile-floorplan tile-lef tile-gpl tile-place tile-views tile-check tile-cts \
 	tile-grt tile-route tile-final tile-gds tile-eco tile-gpl-path tile-check-run test-check-floorplan
@@ -173,9 +173,13 @@ tile-eco:
 	$(TILE_ORFS) run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=eco \
 		ECO_DB=$(ECO_DB) ECO_SDC=$(ECO_SDC) ECO_SPEF=$(ECO_SPEF) ECO_OUT=$(ECO_OUT)
 
-# The routed ECO repairs setup and data slew on the base variant's final
-# database against the final stage's extraction of it, by threshold-voltage
-# swaps, which change no wire.
+# The routed ECO repairs the base variant's final database in three rounds.
+# The first repairs setup and data slew against the final stage's
+# extraction by threshold-voltage swaps, which change no wire. The second
+# puts repeaters on the nets still over the slew limit and routes them
+# again, with the two nets of the M4 corner-spacing item that the base
+# route leaves and its own check does not see (record sch_tile routed ECO).
+# The third swaps again against the extraction of that route.
 # Its result is the routed database of the flow variant eco, whose final
 # stage, GDS and report are built as the base variant's are, and which the
 # views, the top, the hand-off and sign-off take as the tile's final results.
@@ -187,10 +191,30 @@ tile-eco-final: $(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds 
 $(TILE_KEYS)/eco.key: FORCE
 	$(call stage_key,flow/sch_tile/eco.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE))
 
-$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/6_final.odb $(TILE_KEYS)/eco.key
+$(TILE_KEYS)/eco_route.key: FORCE
+	$(call stage_key,flow/lib/eco_route.tcl flow/lib/extract.tcl,$(TILE_CONFIG),end,$(TILE_DONT_USE))
+
+$(TILE_ECO_RESULTS)/5_2_vt.odb: $(TILE_RESULTS)/6_final.odb $(TILE_KEYS)/eco.key
 	@mkdir -p $(@D)
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_2_vt \
 		ECO_DB=../base/6_final.odb ECO_SDC=../base/6_final.sdc ECO_SPEF=$(TILE_RESULTS)/6_final.spef ECO_OUT=$@
+
+$(TILE_ECO_RESULTS)/5_3_eco.odb: $(TILE_ECO_RESULTS)/5_2_vt.odb $(TILE_KEYS)/eco_route.key
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_3_eco \
+		ECO_DB=5_2_vt.odb ECO_SDC=5_2_vt.sdc ECO_SPEF=$(TILE_RESULTS)/6_final.spef \
+		ECO_EDITS=slew ECO_NETS='_04495_ net7431' ECO_OUT=$@
+	grep -q '^eco_route: done' $(TILE_WORK)/logs/asap7/sch_tile/eco/5_3_eco.log
+
+# Extraction orders the wires and drops the router's patch shapes, so it
+# runs in a session of its own that writes only the SPEF.
+$(TILE_ECO_RESULTS)/5_3_eco.spef: $(TILE_ECO_RESULTS)/5_3_eco.odb
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=5_3_extract \
+		EXTRACT_DB=5_3_eco.odb EXTRACT_SDC=5_3_eco.sdc EXTRACT_SPEF=$(abspath $@)
+	test -s $@
+
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_ECO_RESULTS)/5_3_eco.spef $(TILE_KEYS)/eco.key
+	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/sch_tile/eco.tcl RUN_LOG_NAME_STEM=5_4_vt \
+		ECO_DB=5_3_eco.odb ECO_SDC=5_3_eco.sdc ECO_SPEF=$< ECO_OUT=$@
 
 $(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
 	$(TILE_ORFS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

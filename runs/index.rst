@@ -604,6 +604,15 @@ The record of each run is in this folder under the title given.
      - 10 router violations
      - 
      - sch_top routability
+   * - tile routed ECO with a repeater round, whole sign-off run
+     - sign-off, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +3.0
+     - 
+     - 0
+     - 5,886.5
+     - sch_tile routed ECO
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

@@ -340,15 +340,72 @@ gated at the leaves.
 The trial's views and sign-off were not made, and the change was not
 kept.
 
+Repeaters in a routed round
+---------------------------
+
+A fifth repair goes to the nets themselves on the routed database.
+The routed ECO stage written for the top (``flow/lib/eco_route.tcl``, record
+sch_top routed ECO) puts a BUFx4f half-way between the driver of each net
+with loads over 300 ps at SS and those loads, legalises the new cells
+beside the locked ones, and routes again only the nets that change, with
+the nets of the cells beside them and of the wires over them.
+The tile's chain now runs three rounds on the base variant's final
+database: the threshold-voltage swaps as before, a repeater round, which
+also routes again the two nets of the M4 corner-spacing item (``_04495_``
+and ``net7431``), and a second round of swaps against the extraction of
+that route.
+
+The repeater round put 13 repeaters on 13 nets, among them ``net8573``
+(11 loads) and ``net6587`` (12 loads), and routed 423 nets again:
+
+.. code-block:: text
+
+   eco_route: start, setup 0.1 ps, hold 3.0 ps, 18 slew violations
+   eco_route: after 13 data repeaters, setup 0.1 ps, hold 3.0 ps, 0 slew violations
+   [INFO FLW-0950] eco_route: 423 nets to route again.
+
+The detailed route stopped once on a pin without an access point
+(``DRT-1231`` on ``row[0].u_argmax.result_proposes`` SE, net ``net7518``),
+which the stage routes again with its net, and then ended with no
+violation after five passes (5,297, 534, 250, 12 and 0).
+The second round of swaps found setup at -2.5 ps on 2 endpoints on the
+new extraction and moved 26 cells to SLVT (12.1% of the cells), which
+left +3.5 ps.
+
+The whole sign-off run on the new final database passed every check; the
+two pending rows of the tile, on data slew and on the M4 item, were then
+removed, since sign-off fails a pending row under which nothing fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Routed ECO, swaps only
+     - With the repeater round
+   * - setup at SS
+     - +0.1 ps
+     - +3.5 ps
+   * - hold at FF
+     - +3.0 ps
+     - +3.0 ps
+   * - data slew at SS
+     - 0.354 ns on 17 pins
+     - met
+   * - M4 corner spacing
+     - 1 violation
+     - none
+   * - cell area, as sign-off counts it
+     - 5,885.0 um2
+     - 5,886.5 um2
+   * - power
+     - 13.134 mW
+     - 13.137 mW
+
 What is open
 ------------
 
-Data slew stays over the limit on 17 pins at SS, 10 at TT and 12 at FF,
-all on the enable net of the stage-one clock gates (worst
-``wire8573/A``) and on net6587, and the M4 corner-spacing item between
-``_04495_`` and ``net7431`` stays, which the trial routed again among its
-nets.
-Four repairs have been tried on the slew: a 20% margin at the global
-route's repair, threshold-voltage swaps of the drivers in the routed ECO,
-the sized and buffered routed ECO above, whose route diverged, and the
-fitted layer RC in the estimates, which routed 34 pins over.
+Nothing of the tile's own is open after the repeater round.
+Four repairs of the slew before it did not close it: a 20% margin at the
+global route's repair, threshold-voltage swaps of the drivers in the routed
+ECO, the sized and buffered routed ECO above, whose route diverged, and
+the fitted layer RC in the estimates, which routed 34 pins over.

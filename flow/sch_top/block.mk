@@ -70,29 +70,45 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/sch_top/global_route.t
 top-base-final: top-route
 	$(TOP_ORFS) finish
 
-# threshold-voltage ECO
-# The routed top of the base variant is swapped to faster or slower cell
-# flavours against its extracted parasitics, and becomes the filled
-# database of the variant eco, whose final report and GDS are built as the
-# base variant's are. The swaps change no wire, so the SDC is the base's.
+# routed ECO
+# The base variant's final database is repaired in the variant eco, first
+# by edits that need new wires (hold, clock and data slew), routed again
+# with the nets of the detailed route's last violations, then by
+# threshold-voltage swaps against the extraction of that route. The swaps
+# change no wire, so the SDC is the one of the rerouted database.
 TOP_FINAL = $(TOP_WORK)/results/asap7/sch_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sch_top/eco
 
 top-final: top-base-final
 	$(MAKE) $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/sch_top/eco_vt.tcl
+$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/lib/eco_route.tcl flow/sch_top/clock_balance.tcl
 	@mkdir -p $(@D)
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_1_fill.sdc
-	cp $(TOP_RESULTS)/6_final.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		ECO_DB=../base/6_final.odb ECO_SDC=../base/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
+		ECO_EDITS="hold clock slew violations" ECO_CLOCK_TCL=flow/sch_top/clock_balance.tcl \
+		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/sch_top/base/5_route_drc.rpt ECO_OUT=$@
+	grep -q '^eco_route: done' $(TOP_ECO_LOGS)/5_4_eco.log
+
+# Extraction orders the wires and drops the router's patch shapes, so it
+# runs in a session of its own that writes only the SPEF.
+$(TOP_FINAL)/%.spef: $(TOP_FINAL)/%.odb flow/lib/extract.tcl
+	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/lib/extract.tcl RUN_LOG_NAME_STEM=$*_extract \
+		EXTRACT_DB=$*.odb EXTRACT_SDC=$*.sdc EXTRACT_SPEF=$(abspath $@)
+	test -s $@
+
+$(TOP_FINAL)/6_1_fill.odb: $(TOP_FINAL)/5_route.spef flow/sch_top/eco_vt.tcl
+	cp $(TOP_FINAL)/5_route.sdc $(TOP_FINAL)/6_1_fill.sdc
+	cp $(TOP_FINAL)/5_route.sdc $(TOP_FINAL)/6_final.sdc
 	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/sch_top/eco_vt.tcl RUN_LOG_NAME_STEM=6_1_eco \
-		ECO_DB=../base/6_final.odb ECO_SDC=6_1_fill.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_OUT=$@
+		ECO_DB=5_route.odb ECO_SDC=5_route.sdc ECO_SPEF=$(TOP_FINAL)/5_route.spef ECO_OUT=$@
 	grep -q '^eco_vt: done' $(TOP_ECO_LOGS)/6_1_eco.log
 
 $(TOP_FINAL)/6_final.odb: $(TOP_FINAL)/6_1_fill.odb
 	$(TOP_ORFS) FLOW_VARIANT=eco do-6_report
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb
+# The tile's GDS is merged into the top's, so a new tile GDS makes a new one.
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_final.odb $(TILE_ECO_RESULTS)/6_final.gds
 	$(TOP_ORFS) FLOW_VARIANT=eco do-gds
 
 # picture of the routed top, for the run records
