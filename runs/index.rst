@@ -604,6 +604,24 @@ The record of each run is in this folder under the title given.
      - 10 router violations
      - 
      - sch_top routability
+   * - top, trial M20 after the threshold-voltage swaps, partial sign-off run
+     - sign-off without DRC, LVS, IR and function checks
+     - -3.4
+     - -6.3
+     - -7.9
+     - 0
+     - 10 router violations
+     - 6,795.4
+     - sch_top routed ECO
+   * - top, routed ECO first round with clock splits, partial sign-off run
+     - sign-off without DRC and function checks
+     - -29.5
+     - -257.7
+     - -97.8
+     - 
+     - 2 router violations, 1 LVS short
+     - 6,841.2
+     - sch_top routed ECO
    * - tile routed ECO with a repeater round, whole sign-off run
      - sign-off, SIGNOFF PASS
      - +3.5

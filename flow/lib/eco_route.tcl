@@ -1,17 +1,13 @@
 # Routed ECO on a final database. ECO_EDITS names the edits of a round:
-# clock (clock nets over the slew limit are split, with the clock network
-# procedures of ECO_CLOCK_TCL), slew (data nets over it get a repeater),
-# hold (hold misses get delay buffers) and violations (the nets of the last
-# detailed route's violations in ECO_DRC_REPORT). ECO_NETS names further
-# nets to route again. The nets that the edits change are routed again,
-# and every other wire stays.
+# hold (hold misses get delay buffers), slew (data nets over the slew limit
+# get a repeater) and violations (the nets of the last detailed route's
+# violations in ECO_DRC_REPORT). ECO_NETS names further nets to route
+# again. The nets that the edits change are routed again, and every other
+# wire stays.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_DB) $::env(ECO_SDC)
 set edits $::env(ECO_EDITS)
-if {"clock" in $edits} {
-  source $::env(ECO_CLOCK_TCL)
-}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
@@ -19,38 +15,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-proc worst_clock_slew {} {
-  set worst 0.0
-  set count 0
-  foreach net [clock_nets [clock_root]] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set slew [get_property [sta_pin $iterm] slew_max]
-      set worst [expr {max($worst, $slew)}]
-      if {$slew > $::clock_slew_limit} {
-        incr count
-      }
-    }
-  }
-  return [list $worst $count]
-}
-
 proc report_eco {step} {
-  set text [format "eco_route: %s, setup %.1f ps, hold %.1f ps, %d slew violations" $step \
+  puts [format "eco_route: %s, setup %.1f ps, hold %.1f ps, %d slew violations" $step \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count]]
-  if {"clock" in $::edits} {
-    lassign [worst_clock_slew] slew count
-    append text [format ", clock slew %.1f ps with %d pins over" $slew $count]
-  }
-  puts $text
 }
 
-# The specification's clock slew limit is 60 ps, judged at TT. The flow
-# loads the slow and fast corners only, and a slow-corner slew of 70 ps
-# takes in every net that the sign-off found over the limit at TT on the
-# base database (the worst at 72.0 ps).
-set clock_slew_limit 70.0
 report_eco start
 
 # The router and the legaliser need the fill cells out of the rows. Every
@@ -71,7 +41,6 @@ global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 set_dont_use $::env(DONT_USE_CELLS)
 set edited {}
-set count 0
 
 proc centre {iterms} {
   set x 0.0
@@ -90,22 +59,13 @@ proc driver_of {term} {
   return [[[$term getNet] getFirstOutput] getInst]
 }
 
-proc place_at {inst location} {
-  lassign $location x y
-  $inst setPlacementStatus PLACED
-  $inst setLocation $x $y
-  lappend ::edited $inst
-}
-
 # hold misses
 # Each endpoint within the hold margin at the fast corner gets delay
 # buffers at its pin, as many as its miss needs at about 10 ps each, where
 # its setup slack at the slow corner allows 25 ps for each. The margin is
 # smaller than the flow's 15 ps, which was set against placement
 # estimates. On the routed and swapped database of trial M20, this flow's
-# timing read hold at -2.8 ps where sign-off read -7.9 ps. Hold is read
-# before the clock edits, whose new nets have no parasitics until they are
-# routed; a split keeps the stages above its registers.
+# timing read hold at -2.8 ps where sign-off read -7.9 ps.
 set hold_margin 10.0
 set hold_cell BUFx2_ASAP7_75t_R
 set ends {}
@@ -139,93 +99,6 @@ foreach {pin slack} $ends {
   puts [format "eco_route: %s within %.1f ps of the hold margin, %d buffers" $name [expr {$hold_margin - $slack}] $buffers]
 }
 report_eco "after $delayed hold buffers"
-
-# clock nets over the slew limit
-# The leaf nets that the global route's balance gave a delay chain are
-# driven from the chain's place, and some reach registers 50 um up and down
-# the west edge. Such a net is halved along its longer side, and a copy of
-# its driver at the centre of one half drives that half, so that the
-# registers keep the number of stages above them. A net with one load is
-# a long wire, and gets a repeater of the driver's kind half-way. The
-# trunk's buffers stand where the floorplan puts them: they stay, and only
-# a leaf net of eight loads or more below one is halved.
-proc distance {location term} {
-  lassign $location x y
-  lassign [$term getAvgXY] found term_x term_y
-  return [expr {abs($x - $term_x) + abs($y - $term_y)}]
-}
-
-foreach net [expr {"clock" in $edits ? [clock_nets [clock_root]] : {}}] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set loads {}
-  set over 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lappend loads $iterm
-    if {[get_property [sta_pin $iterm] slew_max] > $clock_slew_limit} {
-      set over 1
-    }
-  }
-  if {!$over} continue
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  set fixed [expr {[$inst getPlacementStatus] in {FIRM FIXED COVER}}]
-  if {$fixed && [llength $loads] < 8} {
-    puts "eco_route: [$net getName] below the trunk buffer [$inst getName], left"
-    continue
-  }
-  if {[llength $loads] == 1} {
-    lassign [centre $loads] load_x load_y
-    lassign [$driver getAvgXY] found driver_x driver_y
-    set name eco_clock_$count
-    insert_buffer -buffer_cell [$master getName] -load_pins [list [sta_pin [lindex $loads 0]]] \
-      -location [list [expr {($load_x + $driver_x) / 2.0 / $dbu}] [expr {($load_y + $driver_y) / 2.0 / $dbu}]] \
-      -buffer_name $name -net_name ${name}_net
-    lappend edited [driver_of [lindex $loads 0]]
-    puts "eco_route: [$net getName] repeated half-way by $name"
-  } else {
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width > $height ? 1 : 2}]
-    set sorted [lsort -command [list apply {{axis a b} {
-      return [expr {[lindex [$a getAvgXY] $axis] < [lindex [$b getAvgXY] $axis] ? -1 : 1}]
-    }} $axis] $loads]
-    set half [expr {[llength $sorted] / 2}]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
-    if {$fixed && [distance [centre $first] $driver] > [distance [centre $second] $driver]} {
-      lassign [list $second $first] first second
-    }
-    set name eco_clock_$count
-    set copy [odb::dbInst_create $block $master $name]
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$inst findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $second {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    place_at $copy [centre $second]
-    if {!$fixed} {
-      place_at $inst [centre $first]
-    } else {
-      lappend edited $inst
-    }
-    puts "eco_route: [$net getName] halved, [llength $second] of its [llength $loads] loads behind $name"
-  }
-  incr count
-}
-global_connect
-report_eco "after [llength $edited] clock edits"
 
 # data slew
 # The Liberty limit is 320 ps. A net with loads over 300 ps at the slow
