@@ -141,6 +141,30 @@ set ::clock_tree_built 1
 read_sdc [readable $sdc]
 set_propagated_clock [all_clocks]
 
+# reference of the port budgets
+# The top's sign-off reads the tiles as timing views, so its mean clock
+# arrival counts the top's registers only. Here the tiles' registers count
+# too, and both means are reported for each clock that reaches registers.
+set means {}
+dict for {clock pins} [::clock_arrival::latencies] {
+  foreach group {all top} {
+    set sum 0.0
+    set count 0
+    dict for {pin corners} $pins {
+      if {$group eq "top" && [string match u_tile*/* [get_full_name $pin]]} continue
+      set sum [expr {$sum + [lindex $corners 1]}]
+      incr count
+    }
+    if {$count == 0} {
+      error "flat_timing: no register of the top on $clock"
+    }
+    lappend means $clock $group [sta::time_sta_ui [expr {$sum / $count}]] $count
+  }
+}
+if {![llength $means]} {
+  error "flat_timing: no clock reaches a register"
+}
+
 # figures
 foreach {check kind} {setup max hold min} {
   set worst($check) [worst_slack -$kind]
@@ -171,6 +195,13 @@ if {$top_spef eq "none"} {
   puts $stream "The top's nets carry no parasitics in this run, and only the tiles' nets were held to their SPEF."
 } else {
   puts $stream "Every driver with a load is annotated to all of its loads."
+}
+foreach {clock group mean count} $means {
+  if {$group eq "all"} {
+    puts $stream [format "Port budgets count from the mean clock arrival of %s, %.1f ps over all %d registers," $clock $mean $count]
+  } else {
+    puts $stream [format "where the top's registers alone have %.1f ps over %d." $mean $count]
+  }
 }
 puts $stream ""
 foreach check {setup hold} {

@@ -11,8 +11,13 @@ set edits $::env(ECO_EDITS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# A round of violations alone may go without parasitics.
+if {[info exists ::env(ECO_SPEF)]} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+} elseif {"hold" in $edits || "slew" in $edits} {
+  error "eco_route: the edits $edits need ECO_SPEF"
 }
 
 proc report_eco {step} {
@@ -37,7 +42,7 @@ foreach inst [$block getInsts] {
 # ECO_GRT_TCL names the design's global-route settings, which must be in
 # force when the incremental route builds its capacities. It may define
 # eco_grt_started and eco_grt_ended, which run after the two ends of the
-# incremental route.
+# incremental route, the second with the nets that are routed again.
 if {[info exists ::env(ECO_GRT_TCL)]} {
   source $::env(ECO_GRT_TCL)
 }
@@ -315,7 +320,7 @@ dict for {name net} $nets {
 utl::info FLW 950 "eco_route: [dict size $nets] nets to route again."
 global_route -end_incremental -verbose
 if {[info procs eco_grt_ended] ne ""} {
-  eco_grt_ended
+  eco_grt_ended [dict values $nets]
 }
 
 # fill and route

@@ -74,26 +74,48 @@ top-base-final: top-route
 # The base variant's final database is repaired in the variant eco, first
 # by connection edits (counter macro clocks on the register tree), then by
 # edits that need new wires (hold and data slew), routed again with the
-# nets of the detailed route's last violations, then by threshold-voltage
-# swaps against the extraction of that route. Clock nets are left to the
-# clock tree and global route stages: splitting them here broke hold by
-# 97.8 ps (record sch_top routed ECO). The swaps change no wire, so the
-# SDC is the one of the rerouted database.
+# nets of the detailed route's last violations, then by a pass over the
+# round's own last violations, then by threshold-voltage swaps against the
+# extraction of that route. Clock nets are left to the clock tree and
+# global route stages: splitting them here broke hold by 97.8 ps (record
+# sch_top routed ECO). The swaps change no wire, so the SDC is the one of
+# the rerouted database.
+#
+# The first run of this round stopped in its 26th detailed-route pass on a
+# pin of net18040 without an access point (DRT-1231), among the new cells
+# west of u_tile6, and a retry reroutes from the start, so that net loses
+# its wires with the edited ones.
+TOP_ECO_NETS = net18040
 TOP_FINAL = $(TOP_WORK)/results/asap7/sch_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sch_top/eco
 
 top-final: top-base-final
 	$(MAKE) $(TOP_FINAL)/6_final.gds
 
-$(TOP_FINAL)/5_route.odb: $(TOP_RESULTS)/6_final.odb flow/lib/eco_route.tcl flow/sch_top/eco_netlist.tcl \
+TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/sch_top/eco
+
+$(TOP_FINAL)/5_4_eco.odb: $(TOP_RESULTS)/6_final.odb flow/lib/eco_route.tcl flow/sch_top/eco_netlist.tcl \
 		flow/sch_top/macro_clocks.tcl flow/sch_top/eco_grt.tcl
 	@mkdir -p $(@D)
 	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		ECO_NETLIST_TCL=$(abspath flow/sch_top/eco_netlist.tcl) ECO_GRT_TCL=$(abspath flow/sch_top/eco_grt.tcl) \
 		ECO_DB=../base/6_final.odb ECO_SDC=../base/6_final.sdc ECO_SPEF=$(TOP_RESULTS)/6_final.spef \
 		ECO_EDITS="hold slew violations" ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/sch_top/base/5_route_drc.rpt \
-		ECO_OUT=$@
+		ECO_NETS="$(TOP_ECO_NETS)" ECO_OUT=$@
 	grep -q '^eco_route: done' $(TOP_ECO_LOGS)/5_4_eco.log
+
+# The nets of the round's last violations are routed again on guides one
+# gcell wider, where the round left any.
+$(TOP_FINAL)/5_route.odb: $(TOP_FINAL)/5_4_eco.odb
+	if [ -s $(TOP_ECO_REPORTS)/5_4_eco_drc.rpt ]; then \
+		$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/lib/eco_route.tcl RUN_LOG_NAME_STEM=5_5_violations \
+			ECO_GRT_TCL=$(abspath flow/sch_top/eco_grt.tcl) ECO_WIDE_GUIDES=1 \
+			ECO_DB=5_4_eco.odb ECO_SDC=5_4_eco.sdc ECO_EDITS=violations \
+			ECO_DRC_REPORT=$(TOP_ECO_REPORTS)/5_4_eco_drc.rpt ECO_OUT=$@ && \
+		grep -q '^eco_route: done' $(TOP_ECO_LOGS)/5_5_violations.log; \
+	else \
+		cp $(TOP_FINAL)/5_4_eco.sdc $(TOP_FINAL)/5_route.sdc && cp $< $@; \
+	fi
 
 # Extraction orders the wires and drops the router's patch shapes, so it
 # runs in a session of its own that writes only the SPEF.

@@ -22,6 +22,38 @@ proc eco_grt_started {} {
   }
 }
 
-proc eco_grt_ended {} {
+# wider guides
+# A guide that runs on M7 over a tile under a supply strap leaves the
+# router no track in its column, and a change of track over the tile needs
+# M6, which the tile closes. The pass over the last violations therefore
+# (ECO_WIDE_GUIDES) gives each of its nets a guide one gcell wider on every
+# side on M3 to M7, so that the change of track can be made in a channel.
+proc eco_grt_ended {nets} {
   set_routing_layers -signal M2-M7 -clock M4-M7
+  if {![info exists ::env(ECO_WIDE_GUIDES)]} return
+
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set grid [$block getGCellGrid]
+  set step [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set widened 0
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {[$layer getRoutingLevel] < 3 || [$layer getRoutingLevel] > 7} continue
+      set box [$guide getBox]
+      foreach dx [list -$step 0 $step] {
+        foreach dy [list -$step 0 $step] {
+          if {$dx == 0 && $dy == 0} continue
+          set shifted [odb::new_Rect [expr {max([$box xMin] + $dx, [$die xMin])}] \
+            [expr {max([$box yMin] + $dy, [$die yMin])}] [expr {min([$box xMax] + $dx, [$die xMax])}] \
+            [expr {min([$box yMax] + $dy, [$die yMax])}]]
+          if {[$shifted xMin] >= [$shifted xMax] || [$shifted yMin] >= [$shifted yMax]} continue
+          odb::dbGuide_create $net $layer [$guide getViaLayer] $shifted 0
+          incr widened
+        }
+      }
+    }
+  }
+  utl::info FLW 953 "eco_grt: $widened guide boxes added beside those of [llength $nets] nets."
 }

@@ -9,7 +9,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 
-set rounds 5
+# The second routed round still gained 5.4 ps in its fifth setup round.
+set rounds 10
 set faster {R L L SL}
 set slower {SL L L R}
 
