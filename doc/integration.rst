@@ -580,7 +580,7 @@ Open items
 
 Each item below stands in the pending list of the sign-off.
 The top's figures come from its whole sign-off run on the routed ECO's
-second round (record sch_top routed ECO), which ended SIGNOFF OPEN.
+third round (record sch_top routed ECO), which ended SIGNOFF OPEN.
 The tile is signed off (record sch_tile routed ECO).
 
 .. list-table::
@@ -588,26 +588,20 @@ The tile is signed off (record sch_tile routed ECO).
 
    * - Item
      - Figure
-   * - top setup
-     - -9.6 ps at SS on 2 endpoints, ``u_wbus.hist_data[75]`` into
-       ``u_voq_ctr.slot_hits[1][5]``
    * - top hold
-     - -18.2 ps at FF in func and -18.7 ps in shift on 4 endpoints,
-       ``arr_data[0]`` into ``u_arr_rx.arrival_data[0]``
+     - -0.04 ps at FF in shift on 1 endpoint, ``scan_in[16]`` into
+       ``u_tile4/scan_in[0]``; setup is met at +4.9 ps
    * - top clock slew and port skew
-     - 147.8 ps at TT against 60 ps on 121 pins, and
-       ``u_wbus.hist_data[57]`` 104.4 ps from the mean at SS against 50 ps
+     - 100.8 ps at TT against 60 ps on 110 pins, and
+       ``u_wbus.hist_data[57]`` 105.6 ps from the mean at SS against 50 ps
    * - top data slew
-     - 0.774 ns at SS against 0.32 ns on 165 pins
+     - 0.372 ns at SS against 0.32 ns on the 4 loads of ``_25286_``
    * - top static drop
      - 2.80% on VDD and 3.11% on VSS against 2.0%, at the counter macros on
-       the west edge, at the workload's 218.9 mW
-   * - top routing and LVS
-     - 2 M6 jogs over the tiles, one of them a short of
-       ``pair_cand_data[150]`` into ``u_tile6``
+       the west edge, at the workload's 218.3 mW
    * - flat timing
-     - setup -41.5 ps at SS in func on 3 endpoints, hold -21.4 ps at FF in
-       func and -22.0 ps in shift
+     - hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints,
+       ``scan_in[22]`` and ``scan_in[21]`` into ``u_tile5``; setup is met
 
 Four mutants that survive the bench are also kept in the pending list, each
 with the reason why no port test found catches it.

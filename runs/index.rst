@@ -649,6 +649,33 @@ The record of each run is in this folder under the title given.
      - 7 router violations after the 21st pass
      - 
      - sch_top routed ECO
+   * - top, routed ECO third round run again, with net18040 routed again
+     - detailed route, 57 passes
+     - 
+     - 
+     - 
+     - 0
+     - 1 router violation
+     - 
+     - sch_top routed ECO
+   * - top, pass over the third round's last violation on wider guides, then threshold-voltage swaps
+     - GDS
+     - +4.9
+     - 0
+     - +6.0
+     - 
+     - 0 router violations
+     - 
+     - sch_top routed ECO
+   * - top, routed ECO third round (commit 7c5f7f2), whole sign-off run
+     - sign-off, SIGNOFF OPEN
+     - +4.9
+     - 0
+     - -0.04
+     - 
+     - routing and LVS clean, DRC clean on the judged windows
+     - 6,833.7
+     - sch_top routed ECO
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

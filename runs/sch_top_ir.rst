@@ -279,7 +279,7 @@ Maps
 ``analyze_power_grid``, scaled to 1.25 times, as the largest drop in each
 pixel, with the tiles and macros as framed squares at their supply nodes.
 The top's sign-off maps were drawn from the tables of its whole sign-off
-run on the routed ECO's second round (record sch_top routed ECO), and the
+run on the routed ECO's third round (record sch_top routed ECO), and the
 tile's from its final database's:
 
 .. code-block:: text
@@ -354,6 +354,8 @@ The grid-only run had given 3.44% and 3.82% for the same grid, so the
 grid-only method holds to within 0.07 points here.
 The worst nodes are still at the counter macros on the west edge, and the
 top's share is still missed.
+The whole sign-off run on the third round measured 218.3 mW and the same
+drops, and the maps in this folder are drawn from its tables.
 
 What was not run before trial M20
 ---------------------------------

@@ -383,10 +383,8 @@ which holds none of the first attempt's passes, so the round would have
 taken another hour.
 It was stopped there, and the whole sign-off run below was made on the
 second round's database instead.
-The third round's result is not known: whether the stage's layer settings
-and the macro clock buffers take away the data slew, the hold misses at
-``u_arr_rx`` and the clock slew is still to be shown, and a pin that loses
-its access point late in the route still costs a whole new route.
+The round was run again later with that net routed again from the start
+(section The third round, run again).
 
 Whole sign-off run of the second round
 --------------------------------------
@@ -454,18 +452,228 @@ scan input into ``u_tile7``'s ``in_row_weight[182]`` register, a path that
 the hierarchical run times against the tile view's pin; it was not looked
 into further.
 
+The third round, run again
+--------------------------
+
+The round was run again on the same base database with ``net18040`` named
+in ``TOP_ECO_NETS``, so that the net whose pin had lost its access point
+lost its wires with the edited ones (3,631 nets routed again, one more
+than before).
+The edits were the same: the two macro clock buffers, 423 hold buffers and
+60 data repeaters, and the incremental route rerouted 826 nets without
+overflow.
+The detailed route passed the twenty-sixth pass this time and ended after
+57 passes with one violation, in 1 hour 2 minutes on 8 threads with a
+peak of 35.1 GB:
+
+.. code-block:: text
+
+   passes 1 to 10     12156 1095 653 138 86 33 28 28 17 17
+   passes 21 to 30    7 7 7 7 11 7 7 5 5 5
+   passes 55 to 57    1 1 1
+   violation type: Short
+           srcs: net:pair_cand_data\[150\] inst:u_tile6
+           bbox = (176.6290, 160.5120) - (177.4510, 160.5440) on Layer M6
+
+The stage's script was edited while this round ran.
+The session read the changed file after the detailed route, wrote the
+database and its SDC, printed ``eco_route: done`` and then stopped on a
+line of the changed file, so make counted the stage as failed.
+The database that the session had written was taken on by hand as the
+round's result, ``5_4_eco.odb`` under the chain that follows.
+
+The pass over the last violations
+---------------------------------
+
+The one violation is the jog that the base route and the second round
+left in the same place.
+Both pins of ``pair_cand_data[150]`` lie at x = 176.77 um, one in the
+channel below ``u_tile6`` and one in the channel above it, and the global
+route gives the net one M7 column of gcells, 176.70 to 177.27 um, across
+the tile (read on the second round's database, which left the same jog).
+A VSS strap of the grid covers that column on M7 from 176.768 to
+177.312 um, so the column leaves no usable track.
+The router took the tracks on each side of the strap, 176.656 um from the
+lower pin and 177.424 um from the upper one, and changed track through an
+M6 segment 3.6 um inside the tile, where the tile's abstract closes M6.
+
+The chain now ends the routed ECO with a pass over the round's own last
+violations.
+It routes those nets again, and ``eco_grt_ended`` in
+``flow/sch_top/eco_grt.tcl`` (with ``ECO_WIDE_GUIDES``) adds to each of
+their guides on M3 to M7 the eight gcells around it, so that the change of
+track can be made in a channel.
+Where the round leaves no violation, the pass copies the database.
+On the third round it added 80 guide boxes to the one net, and the
+detailed route ended clean after four passes in 31 minutes:
+
+.. code-block:: text
+
+   [INFO FLW-0950] eco_route: 1 nets to route again.
+   [INFO FLW-0953] eco_grt: 80 guide boxes added beside those of 1 nets.
+   [INFO DRT-0199]   Number of violations = 139.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The pass reads no parasitics, so the slacks that its log prints are
+without wires.
+
+Threshold-voltage swaps
+-----------------------
+
+``flow/sch_top/eco_vt.tcl`` now takes up to ten setup rounds, since the
+second round's swaps still gained 5.4 ps in their fifth.
+On the extraction of the pass above they took setup from -189.1 to
++4.9 ps in nine rounds, with hold at +6.0 ps on the stage's func
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup rounds
+     - Cells made faster
+     - Setup (ps)
+     - TNS (ps)
+   * - before
+     -
+     - -189.1
+     - -24,269.7
+   * - 1 to 5
+     - 795
+     - -12.4
+     - -24.1
+   * - 6 to 9
+     - 23
+     - +4.9
+     - 0
+   * - 10
+     - 0
+     - +4.9
+     - 0
+
+Whole sign-off run of the third round
+-------------------------------------
+
+The third round's database, after the pass and the swaps above, was taken
+through the GDS merge and a whole ``signoff run signoff/sch_top.toml
+--record`` on the flow and sign-off configuration of commit 7c5f7f2.
+A run of the routing, LVS, slack, clocks and electrical checks alone
+before it showed routing and LVS clean, so their pending rows were
+removed, and the others were renewed.
+The run ended SIGNOFF OPEN with 25 checks passed, and the top's rows of
+``runs/signoff.csv`` come from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second round
+     - Third round
+   * - routing
+     - 2 M6 jogs over the tiles
+     - pass
+   * - lvs
+     - 1 short, ``pair_cand_data[150]`` into ``u_tile6``
+     - pass
+   * - slack, setup at SS
+     - -9.6 ps on 2 endpoints
+     - +4.9 ps
+   * - slack, hold at FF
+     - -18.2 ps (func) and -18.7 ps (shift) at ``u_arr_rx``
+     - +0.5 ps (func) and -0.04 ps (shift) at ``u_tile4/scan_in[0]``
+   * - electrical, data slew at SS
+     - 0.774 ns on 165 pins
+     - 0.372 ns on 4 pins
+   * - clocks, slew at TT
+     - 147.8 ps on 121 pins
+     - 100.8 ps on 110 pins
+   * - clocks, port skew at SS
+     - 104.4 ps, ``u_wbus.hist_data[57]``
+     - 105.6 ps, the same register
+   * - ir
+     - 2.80% VDD, 3.11% VSS
+     - 2.80% VDD, 3.11% VSS
+   * - power on the workload
+     - 218.9 mW
+     - 218.3 mW
+   * - drc
+     - pass on 385 of 1,922 windows
+     - pass on 385 of 1,922 windows
+
+Every other check passed, among them equivalence, the gate-level bench,
+mutants, levels and goals.
+
+The hold misses at ``u_arr_rx`` went with the macro clock buffers, and
+the data slew at the hold buffers' inputs, which the second round's
+incremental route had sent through the channels on M2 to M4, went with the
+global route stage's settings.
+The worst hold path left runs from ``scan_in[16]`` into the scan input of
+``u_tile4``, at 0.5 ps in func and -0.04 ps in shift.
+The stage's own timing read hold at +6.0 ps at worst, on the func
+constraints alone, since it does not load the shift constraints.
+The four pins over the data slew limit are the loads of ``_25286_``, a
+net of the west column that runs 90 um on M7 beside ``u_tile1``'s west
+edge.
+The round routed it again as one of the base route's last violations,
+after its slew edit had read the net on the base extraction, where it
+was under the limit.
+The clock items were traced on the second round (section Causes) to leaf
+drivers that stand away from their loads on the west edge and to the hist
+gate's long feed, both built by the clock tree and global route stages.
+The third round changed no clock net but the two macro leaves, and its
+worst clock pin, ``u_arr_rx.arrival_data[43]``, was not traced.
+
+``make sim-final`` on the final databases of the tile's routed ECO and this
+round passed all five runs, with the same figures as on the second round:
+the four-state run (0 unknown over 407 cycles), BIST with clean macros and
+with a stuck bit in each of the ten macros, the clearing pass after three
+failing cells, and scan shift through the top's 36 chains (48,645 scan
+flops) and the tile's 4.
+
+``make flat-timing`` on the same netlists and SPEF gave:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   fast          196.7          0.0         -3.7         -5.9                0               2
+   func   slow            3.5          0.0          8.0          0.0                0               0
+   shift  fast         5439.1          0.0         -4.2         -7.1                0               2
+   shift  slow         4639.3          0.0          8.0          0.0                0               0
+
+The setup miss of the second round at ``scan_in[30]`` is gone.
+The two hold misses run from ``scan_in[22]`` and ``scan_in[21]`` into
+``u_tile5``'s scan input, where the top's sign-off reads 1.2 and 6.4 ps in
+shift, so flat timing reads these paths 5.4 and 9.2 ps worse than the
+tile's view does; the cause of that gap was not looked into.
+The flat report now gives the mean clock arrival that the port budgets
+count from: 491.0 ps at SS over all 48,655 registers against 494.6 ps over
+the top's 7,055 alone, so the tiles' registers move the reference by less
+than 4 ps.
+
+The tile's ECO chain was run again, in a copy of its build folder at 8
+threads, with the stage script of commit 7c5f7f2.
+Its final DEF, netlist and SPEF equal those of commit d7a1714's run, on
+which the tile's SIGNOFF PASS stands.
+
 What is open
 ------------
 
 The top is not signed off.
-The third round, which answers the data slew, the hold misses at
-``u_arr_rx`` and most of the clock slew with its causes found above, has
-to run to its end, and the stage's retry should keep the passes already
-made when a pin loses its access point late in the route.
-The M6 jogs over the tiles come from the global route's guides, and the
-late hist registers behind the setup misses and the port skew come from
-the clock tree and global route stages; both are for a new build from the
-clock tree, which will also take the counter macros onto ``clk_core``'s
-tree at its own stage.
+Four checks stay open.
+Hold in shift and the data slew of ``_25286_`` are small misses of the
+ECO stage: its hold edit should read the shift constraints too, with a
+margin at the tiles' scan inputs that covers the flat timing's gap, and
+the slew edit should run again after the route of the last violations.
+The clock slew and the port register's skew come from the clock tree and
+global route stages and need a new build from the clock tree.
 The static drop at the counter macros misses the top's share on the
 changed grid (record sch_top static IR drop at the counter macros).
+
+The databases behind these figures were built at several thread counts:
+trial M20 at 4 threads up to the global route and 10 for the detailed
+route and final stage, and the top's ECO at 8, and the scripts and logs
+of the tile's stages name 6, 10 and 8 threads.
+The Makefile's defaults are 10 threads at both levels, and the detailed
+route's result depends on the thread count, so a build at the defaults
+is not the one recorded here.

@@ -24,34 +24,34 @@ FF, data and clock slew met, routing and DRC clean), on the final database
 of its routed ECO (record sch_tile routed ECO, section Repeaters in a
 routed round).
 The tile's rows of `runs/signoff.csv` come from that run.
-The routed ECO script has changed since, by hooks that only the top uses,
-and the tile's ECO chain has not been run again with it.
+The tile's ECO chain was run again with the stage script of commit
+7c5f7f2, in a copy of its build folder at 8 threads, and gave the same
+final DEF, netlist and SPEF (record sch_top routed ECO, section Whole
+sign-off run of the third round).
 
-The top's final database is the routed ECO's second round (commit
-8b07abd) on trial M20, which ran the committed flow of commit a2d6f62 from
-the floorplan: the first top whose global route left no overflow (record
+The top's final database is the routed ECO's third round (commit 7c5f7f2)
+on trial M20, which ran the committed flow of commit a2d6f62 from the
+floorplan: the first top whose global route left no overflow (record
 sch_top routability).
-Sign-off's equivalence check found the clock pins of two counter macros on
-the configuration unit's gated clock in trial M20's netlist, which is why
-every bench run on it failed; the tree script now takes only leaves of
-`clk_core`'s tree, and the routed ECO moves those pins (record sch_top
-routed ECO, section Counter macro clocks).
+The round gives two counter macros, whose clock pins trial M20's tree
+script had put on the configuration unit's gated clock, clock buffers of
+their own on `clk_core`'s tree (record sch_top routed ECO, section Counter
+macro clocks), adds 423 hold buffers and 60 repeaters under the global
+route stage's layer settings, and routes its last violation again on
+wider guides before the threshold-voltage swaps.
 The top's whole sign-off run on that database with `--record` ends
-SIGNOFF OPEN with 23 checks passed, among them equivalence, the gate-level
-bench, power (218.9 mW on the workload), levels and DRC on the windows
-that the deck judged.
-It is open on routing (2 M6 jogs over the tiles), LVS (1 short from one
-of them), IR (2.80% on VDD and 3.11% on VSS against 2.0%), slack (setup
--9.6 ps at SS, hold -18.7 ps at FF), clocks (147.8 ps slew at TT, one port
-register 104.4 ps from the mean) and data slew (0.774 ns at SS).
+SIGNOFF OPEN with 25 checks passed, among them routing, LVS, equivalence,
+the gate-level bench, power (218.3 mW on the workload), levels and DRC on
+the windows that the deck judged.
+It is open on slack (hold -0.04 ps at FF in shift at one tile scan input,
+setup met at +4.9 ps), data slew (0.372 ns on the 4 loads of one net),
+clocks (100.8 ps slew at TT, one port register 105.6 ps from the mean) and
+IR (2.80% on VDD and 3.11% on VSS against 2.0%).
 The top's rows of `runs/signoff.csv` come from that run.
-`make sim-final` passes all five runs on the final netlists of both levels,
-and flat timing misses setup by 41.5 ps and hold by 22.0 ps (record
-sch_top routed ECO, section Whole sign-off run of the second round).
-A third round (commit 160605b), which gives the ECO's incremental route the
-global route stage's layer settings and each such macro a clock buffer of
-its own, stopped in its detailed route on a pin without an access point
-and was not finished.
+`make sim-final` passes all five runs on the final netlists of both
+levels, and flat timing meets setup (+3.5 ps) and misses hold by 4.2 ps at
+two scan inputs of `u_tile5` (record sch_top routed ECO, section Whole
+sign-off run of the third round).
 
 Since the third build the top's flow changed in these places, each with
 its record: the clock is distributed by a trunk built from the floorplan
@@ -76,7 +76,8 @@ Sign-off judges the drop at the power it measures with the sustained
 workload, where the same limit is 2.4%, shared as 2.0% for the top and 0.4%
 for the tile.
 IR maps of both levels and rails at 1.25 times peak power are in `runs/`,
-the top's drawn from the node voltages of its whole sign-off run on the routed ECO's second round, the tile's from its final database's.
+the top's drawn from the node voltages of its whole sign-off run on the
+routed ECO's third round, the tile's from its final database's.
 `make handoff` builds the hand-off views of both levels from their final
 databases.
 What is open is listed in `signoff/pending` and in the table below; each
@@ -96,10 +97,10 @@ commits.
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
 | Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
-| SLVT share | at most 35% of cells | tile 8.4% placed, 12.1% final after the routed ECO's swaps; top 12.7% placed, 16.9% final in the third build | tile placement; the tile's routed ECO log; make measure-final, record: sch_top third build |
-| Static IR drop, top's share | 2.0% at the workload's power (2.5% at 1.25 times peak power) | 2.80% VDD at `u_ram5` and 3.11% VSS at `u_ram4` at the workload's 218.9 mW on the final database, which has the changed grid at the counter macros; 3.50% and 3.89% at 1.25 times, where the grid-only run of that grid gave 3.44% and 3.82% (open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO; record: sch_top static IR drop at the counter macros |
+| SLVT share | at most 35% of cells | tile 8.4% placed, 12.1% final after the routed ECO's swaps; top 12.7% placed, 16.5% final after the routed ECO's third round | tile placement; the tile's routed ECO log; make measure-final on the top's final database, commit 7c5f7f2 |
+| Static IR drop, top's share | 2.0% at the workload's power (2.5% at 1.25 times peak power) | 2.80% VDD at `u_ram5` and 3.11% VSS at `u_ram4` at the workload's 218.3 mW on the final database, which has the changed grid at the counter macros; 3.50% and 3.89% at 1.25 times, where the grid-only run of that grid gave 3.44% and 3.82% (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO; record: sch_top static IR drop at the counter macros |
 | Static IR drop, tile's share | 0.4% at the workload's power (0.5% at 1.25 times) | 0.17% VDD and 0.18% VSS at 13.9 mW on the final database, 0.21% and 0.23% at 1.25 times | record: sch_tile final database, build from a clean checkout |
-| Static IR drop, both levels | 3% at 1.25 times peak power | 3.71% VDD and 4.12% VSS, the top's worst drops scaled to 1.25 times plus the tile's at 1.25 times (open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO; record: sch_tile final database |
+| Static IR drop, both levels | 3% at 1.25 times peak power | 3.71% VDD and 4.12% VSS, the top's worst drops scaled to 1.25 times plus the tile's at 1.25 times (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO; record: sch_tile final database |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | none in trial M20 from the floorplan on the flow of commit a2d6f62, setup -125.8 ps and hold -12.0 ps estimated; 38,492 gcells in the last whole build | record: sch_top routability, section Router iterations on a small overflow; record: sch_top third build |
@@ -108,14 +109,14 @@ commits.
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | 2 router violations on M6 over the tiles and 1 LVS short (`pair_cand_data[150]` into `u_tile6`); DRC clean on the 385 of 1,922 windows that the deck judged (routing and LVS open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO |
+| Top routing and GDS | routed, no DRC | no router violation and no LVS short after the pass over the round's last violation; DRC clean on the 385 of 1,922 windows that the deck judged | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
 | Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers, and 6,126 to 6,385 with the chains ordered by clock leaf; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E; record: sch_top routability, trials L2 and M |
-| Top timing, routed and extracted | sign-off slack | setup -9.6 ps at SS on 2 endpoints, hold -18.2 ps at FF in func and -18.7 ps in shift on 4 (open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO |
-| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 147.8 ps clock slew at TT on 121 pins, one port register 104.4 ps from the mean at SS (open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO |
-| Top data slew | 320 ps | 0.774 ns at SS on 165 pins, at hold-buffer inputs (open) | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO |
-| Top power on the workload | none stated | 218.9 mW at full uniform load, the eight tiles counted at 13.14 mW each | top's whole sign-off run on the routed ECO's second round, commit 8b07abd's flow; record sch_top routed ECO |
-| Flat timing, both modes | sign-off slack | setup -41.5 ps at SS in func on 3 endpoints, hold -21.4 ps at FF in func and -22.0 ps in shift, on the final netlists and SPEF of both levels (open) | `make flat-timing` on the same databases; record sch_top routed ECO |
+| Top timing, routed and extracted | sign-off slack | setup +4.9 ps at SS; hold +0.5 ps at FF in func and -0.04 ps in shift on 1 endpoint, `scan_in[16]` into `u_tile4/scan_in[0]` (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
+| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 100.8 ps clock slew at TT on 110 pins, one port register 105.6 ps from the mean at SS (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
+| Top data slew | 320 ps | 0.372 ns at SS on the 4 loads of `_25286_` (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
+| Top power on the workload | none stated | 218.3 mW at full uniform load, the eight tiles counted at 13.14 mW each | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
+| Flat timing, both modes | sign-off slack | setup +3.5 ps at SS; hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints, `scan_in[22]` and `scan_in[21]` into `u_tile5`, on the final netlists and SPEF of both levels (open) | `make flat-timing` on the same databases; record sch_top routed ECO |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the failing-cell bench, 26 of 30 with the design's bench alone; 19 of 20 in control | sign-off mutants, with the clearing bench |
@@ -155,7 +156,7 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make tile-picture` | picture of the routed tile from its GDS, `build/sch_tile/final.png` |
 | `make top-layout-picture` | picture of the routed top from its GDS, `build/sch_top/final.png` |
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
-| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing (which stops after the global route if it leaves any overflow), and final stage with the routed ECO (flow variant `eco`: hold buffers and repeaters with an incremental route, then threshold-voltage swaps) |
+| `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing (which stops after the global route if it leaves any overflow), and final stage with the routed ECO (flow variant `eco`: hold buffers and repeaters with an incremental route, a pass over that route's last violations on wider guides, then threshold-voltage swaps) |
 | `make top-ir` | grid-only IR analysis of the top |
 | `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
 | `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
