@@ -610,8 +610,17 @@ incremental route had sent through the channels on M2 to M4, went with the
 global route stage's settings.
 The worst hold path left runs from ``scan_in[16]`` into the scan input of
 ``u_tile4``, at 0.5 ps in func and -0.04 ps in shift.
-The stage's own timing read hold at +6.0 ps at worst, on the func
-constraints alone, since it does not load the shift constraints.
+The stage's own timing read hold at +6.0 ps at worst, and +11.5 ps on
+this path in func.
+The gap lies in the reference of the port budgets.
+The stage and sign-off read the same SDC, whose input delays count from
+the mean clock arrival at the registers, but the sign-off's timer counts
+the counter macros' clock pins among those registers, while in OpenROAD
+the SDC procedures leave block masters out.
+On this database the stage's input delays therefore start at
+``u_voq_ctr.update_slot_hot[1][25]``, clocked at 311.3 ps at FF, and
+sign-off's at ``u_voq_ctr.arrival_entry[3][123]`` at 300.3 ps, so every
+input path's hold reads 11 ps better in the stage than at sign-off.
 The four pins over the data slew limit are the loads of ``_25286_``, a
 net of the west column that runs 90 um on M7 beside ``u_tile1``'s west
 edge.
@@ -662,9 +671,12 @@ What is open
 The top is not signed off.
 Four checks stay open.
 Hold in shift and the data slew of ``_25286_`` are small misses of the
-ECO stage: its hold edit should read the shift constraints too, with a
-margin at the tiles' scan inputs that covers the flat timing's gap, and
-the slew edit should run again after the route of the last violations.
+ECO stage.
+Its timing should count its port budgets from the same mean arrival as
+sign-off, counter macros included, and read the shift constraints too,
+with a margin at the tiles' scan inputs that covers the flat timing's
+gap; the slew edit should run again after the route of the last
+violations.
 The clock slew and the port register's skew come from the clock tree and
 global route stages and need a new build from the clock tree.
 The static drop at the counter macros misses the top's share on the
