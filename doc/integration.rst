@@ -13,8 +13,7 @@ interface specification (Gomeisa-SCH interface), and the pin positions in
 the pin order document (Pin order, section Top).
 
 The block is not signed off.
-The open items are listed at the end, each with its figure and the run that
-measured it, as the run table names it.
+The open items are listed at the end with their figures.
 
 Outline
 -------
@@ -22,8 +21,9 @@ Outline
 The outline is a rectangle of 610.2 x 305.1 um with its north-east quarter
 notched out, x > 305.1 um and y > 152.55 um, for the neighbouring plane's
 link-layer block.
-The die is the L-shaped polygon of 139,629.02 um2, and its bounding box is
-186,172.02 um2 (top third build with the ECO, sign-off run).
+The die is the L-shaped polygon of 139,629.02 um2 inside a bounding box of
+186,172.02 um2, which the top's whole sign-off run on the routed ECO's third
+round reports as its die area.
 The notch has no rows and no straps, and the global router gives it no
 capacity.
 
@@ -173,8 +173,10 @@ of its own net at the same offsets, and a net is fed only where its own pads
 are.
 
 The specification limits static drop to 3% per rail at 1.25 times peak
-power, shared as 2.0% for the top, from the bumps to the tile pins and the
-top's cells, and 0.4% inside the tile.
+power.
+Sign-off judges the drop at the power that it measures with the sustained
+workload, where the same limit is 2.4%, shared as 2.0% for the top, from
+the bumps to the tile pins and the top's cells, and 0.4% inside the tile.
 Peak power is that of the sustained run with every port at full uniform
 load and every engine busy, with each counter macro taken as 2 mW.
 
@@ -183,17 +185,17 @@ load and every engine busy, with each counter macro taken as 2 mW.
 
    * - Figure
      - Value
-     - Run
    * - power at the workload's activity
-     - 235.09 mW
-     - top third build with the ECO, sign-off run
-   * - static drop, top share
-     - 3.74% on VDD (26.2 mV at ``u_voq_ctr.u_ram9``), 4.14% on VSS
-       (29.0 mV at ``u_voq_ctr.u_ram0``), against 2.0%
-     - top third build with the ECO, sign-off run
-   * - static drop of the grid alone, estimated currents
-     - 1.57% on VDD, 1.48% on VSS
-     - top grid-only IR, measured tile
+     - 218.3 mW
+   * - static drop of the top at that power
+     - 2.80% on VDD at ``u_voq_ctr.u_ram5``, 3.11% on VSS at
+       ``u_voq_ctr.u_ram4``, against 2.0%
+   * - the same, scaled to 1.25 times peak power
+     - 3.50% on VDD and 3.89% on VSS, against 2.5%
+
+These figures come from the top's whole sign-off run on the routed ECO's
+third round (record sch_top routed ECO, section Whole sign-off run of the
+third round).
 
 Corners
 -------
@@ -259,28 +261,28 @@ which is the block's insertion delay.
 The sign-off times each budget against the register whose arrival is
 nearest the mean.
 
-.. list-table:: Mean arrival of ``clk`` at the registers
+.. list-table:: Arrival of ``clk`` at the registers
    :header-rows: 1
 
    * - Corner
+     - Registers
      - Arrival
-     - Reference register
    * - SS
-     - 1.144 ns
-     - ``u_voq_ctr.wb_weight[253]``
-   * - TT
-     - 0.871 ns
-     - ``u_wbus.wb_weight_a[216]``
+     - mean over the 48,655 registers of the top and its tiles
+     - 491.0 ps
+   * - SS
+     - mean over the top's own 7,055 registers
+     - 494.6 ps
    * - FF
-     - 0.717 ns
-     - ``u_wbus.wb_weight_a[186]``
+     - ``u_voq_ctr.arrival_entry[3][123]``, from which the sign-off counts
+       the input budgets
+     - 300.3 ps
 
-These are the figures of the top third build with the ECO, sign-off run,
-in functional mode.
-The clock trunk built from the floorplan (floorplan document, Clock
-distribution) brought the middle 80% of the registers to 665 to 683 ps at
-SS on placement parasitics in its trial (record sch_top clock trunk), which
-no whole build has yet confirmed.
+The SS figures come from flat timing on the final netlists and SPEF of both
+levels, and the FF figure from the top's whole sign-off run, both on the
+routed ECO's third round (record sch_top routed ECO, section Whole sign-off
+run of the third round).
+The arrival at TT was not reported.
 
 Reset
 -----
@@ -294,8 +296,10 @@ There is one functional clock domain, so a reset resets the whole block.
 
 Cycles after a reset are numbered from cycle 0, the third cycle after the
 first cycle in which ``rst_n`` is sampled high again.
-Transfers from the first cycle in which ``rst_n`` is sampled low are lost,
-and no port accepts a transfer during reset or in cycles -3 to -1.
+Arrival words and configuration packets from the first cycle in which
+``rst_n`` is sampled low are lost, while grant words and responses of the
+three cycles after it leave normally.
+No port accepts a transfer during reset or in cycles -3 to -1.
 ``gnt_strobe``, ``gnt_flag`` and ``gnt_data`` are 0 from the fourth cycle
 after ``rst_n`` is first sampled low through cycle 0.
 Arrival words and configuration packets are accepted from cycle 0 on, and
@@ -359,39 +363,12 @@ with 5 fF.
 ``test_mode`` is held at 0 in functional mode and at 1 in scan shift mode,
 and ``scan_en`` at 0 in functional mode, by case analysis.
 
-.. list-table:: Worst slack of the link ports in functional mode
-   :header-rows: 1
-
-   * - Link
-     - Check
-     - SS
-     - TT
-     - FF
-   * - arrival
-     - setup
-     - -230.4 ps at ``arr_data[9]``, 30 endpoints missing
-     - -32.8 ps at ``arr_data[9]``, 2 endpoints missing
-     - +71.1 ps
-   * - arrival
-     - hold
-     - +58.9 ps
-     - +24.9 ps
-     - -1.3 ps at ``arr_data[154]``
-   * - grant
-     - setup
-     - +16.0 ps at ``gnt_data[182]``
-     - +156.2 ps
-     - +222.6 ps
-   * - grant
-     - hold
-     - +137.8 ps
-     - +94.9 ps
-     - +69.3 ps at ``gnt_data[4]``
-
-These slacks come from the top third build with the ECO, sign-off run.
-The arrival link misses its budget at SS through long routed data wires
-from the west pins to ``u_arr_rx``, which timing repair does not reach
-after the global route, so the 450 ps budget does not hold on this layout.
+In the top's whole sign-off run on the routed ECO's third round, every path
+meets setup at SS with a worst slack of +4.9 ps, and every path in
+functional mode meets hold with a worst slack of +0.5 ps at FF, so both
+links meet their budgets (record sch_top routed ECO, section Whole sign-off
+run of the third round).
+The slack of the link ports alone was not reported.
 
 Tile port budgets
 -----------------
@@ -434,8 +411,7 @@ the other side of each boundary.
      -
 
 Flat timing of the top with its tiles checks both sides of every boundary
-at once.
-The tile's own timing and its port registers are open, as listed below.
+at once, and its misses on the final netlists are listed under Open items.
 
 Test
 ----
@@ -445,27 +421,11 @@ Chain c of tile k is at ``scan_in[4k+c]`` and ``scan_out[4k+c]``, and the
 top's own four chains are at bits 32 to 35.
 Every flop is a scan flop, and the kit's scan flop has only an inverting
 output, so a chain may invert its data.
-
-.. list-table:: Scan chains of the final netlists
-   :header-rows: 1
-
-   * - Chains
-     - Flops in each
-     - Inverting
-   * - 0 to 31 (tiles)
-     - 1,300
-     - no
-   * - 32 to 34 (top)
-     - 1,761
-     - yes
-   * - 35 (top)
-     - 1,762
-     - no
-
-These are the figures of the scan shift simulation that ``make sim-final``
-ran on the final netlists of the tile's routed ECO and the top's second
-routed ECO round (record: sch_top routed ECO), which shifted a pattern
-through all 36 chains intact, 48,645 scan flops in all.
+The length and inversion of each chain are fixed by the final netlist.
+The scan shift simulation of ``make sim-final`` on the final netlists of the
+tile's routed ECO and the top's routed ECO third round shifted a pattern
+through all 36 chains intact, 48,645 scan flops in all (record sch_top
+routed ECO, section Whole sign-off run of the third round).
 
 In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
 ignored.
@@ -522,8 +482,9 @@ bits 47:16 of its response.
    * - 11:7
      - first failing address
 
-While the test runs, the counter rotation is held, no weights are sent, and
-arrival words are dropped and counted in ``DROPS``.
+From cycle e + 2 to e + 353 the counter rotation is held and no weights are
+sent, and arrival words that would enter the history in those cycles are
+dropped and counted in ``DROPS``.
 The engines keep running on empty steps, and the grant link keeps its
 8-cycle slots.
 The test ends with a clearing pass from cycle e + 354 to e + 385, after
@@ -532,8 +493,7 @@ The interface specification (sections Configuration packets, Registers and
 Test) gives the complete rules.
 ``make sim-final`` ran the test on the same final netlists with clean
 macros, which passed, and with one stuck bit in each of the ten macros in
-turn, each reported with its macro and address (record: sch_top routed
-ECO).
+turn, each reported with its macro and address.
 
 Views
 -----

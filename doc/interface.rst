@@ -97,9 +97,13 @@ Reset acts three cycles late: the block runs normally for three cycles after
 The cycles are numbered from the end of reset.
 Cycle 0 is the third cycle after the first cycle in which ``rst_n`` is sampled
 high again, so ``rst_n`` is high in cycles -3, -2 and -1.
+Every cycle in which ``rst_n`` is sampled low starts a reset that acts three
+cycles later, and cycle 0 is counted from the last of them.
 
-Transfers from the cycle in which ``rst_n`` is first sampled low on are lost
-with the reset.
+Arrival words and configuration packets from the cycle in which ``rst_n`` is
+first sampled low on are lost with the reset.
+Grant words and responses of the three cycles after that cycle leave
+normally.
 During reset, and in cycles -3 to -1, no port accepts a transfer.
 Arrival words and configuration packets in those cycles are ignored and are not
 counted.
@@ -136,9 +140,12 @@ Arrival words are expected once per slot, at any fixed phase.
 A word that comes less than 8 cycles after the last word that was not itself
 dropped for spacing is dropped and counted.
 A word dropped for the BIST counts as a last word for this rule.
+A word that is too close is a spacing drop, also while the BIST drops words,
+so it is no last word.
 An accepted word enters the event history two cycles after its strobe
 (at cycle a + 2 for a strobe in cycle a).
-While the BIST runs, words are dropped and counted as given under Test.
+Words that would enter the history while the BIST holds the rotation are
+dropped and counted, as given under Test.
 In a cycle with ``arr_strobe`` = 1, ``arr_flag`` is ignored.
 
 Grant link
@@ -148,6 +155,7 @@ The grant word in cycle G carries the committed match as it stood in cycle
 G - 1.
 Bits 6o+5 to 6o describe output o: bit 6o+5 is a valid bit, and bits 6o+4 to
 6o give the input index i that is granted output o.
+The field of an output without a grant is 0.
 Every valid field is one grant, which removes one cell from VOQ (i, o).
 A grant is issued whether or not the VOQ holds a cell, and the counter then
 stays at 0.
@@ -307,6 +315,8 @@ A packet sees the effect of every earlier packet.
      - eight 14-bit counts; the count for output 8g + j at bits 23 + 14j + 13
        to 23 + 14j (operation 2)
 
+Bits that the operation does not use are ignored.
+
 .. list-table:: Response fields (``gnt_data``)
    :header-rows: 1
 
@@ -354,8 +364,11 @@ Registers
      - bits 15:0 arrival words dropped, saturating at 65,535
 
 A register read returns the value in the cycle the packet is executed.
+A drop of the word in cycle a is decided in cycle a + 1.
+A drop is counted at the end of the cycle in which it is decided, so a read
+executed in that cycle does not see it.
 A drop that is decided in the cycle a ``DROPS`` write is executed is counted
-after the clear; a drop of the word in cycle a is decided in cycle a + 1.
+after the clear.
 
 Counter write
 -------------
@@ -382,12 +395,15 @@ Arrival words that would enter the history in those cycles are dropped and
 counted.
 The updates of cycles e + 354 to e + 385 then form a clearing pass, so every
 count restarts from 0 with the events that the history still holds.
+The test loses every count, so the cells queued when it starts are no longer
+scheduled.
+It is run with the queues empty.
 ``STATUS`` reads running from cycle e + 1 to e + 385 and done from cycle e + 386
 on.
 Done, failed, macro and address are cleared when a test starts.
 Failed, macro and address are set by the first failing read, can be read while
-the test runs, and hold until the next test starts; when several macros fail in that read, the lowest macro
-number is reported.
+the test runs, and hold until the next test starts or a reset.
+When several macros fail in that read, the lowest macro number is reported.
 A ``CONTROL`` write with bit 0 = 0 is done and has no effect.
 
 Engines keep running while the rotation is held; their steps then have no
@@ -400,6 +416,8 @@ Chain contents are not specified.
 Since the kit's scan flop has only an inverting output, a chain may invert its
 data between ``scan_in`` and ``scan_out``; its length and inversion are fixed by
 the netlist.
+The chains are stitched after placement, so in the RTL ``scan_out`` is 0 and
+``scan_in`` is not used.
 
 Where requests meet
 -------------------
@@ -422,13 +440,16 @@ Where requests meet
    * - counter write and BIST
      - whichever comes second is refused with status busy
    * - configuration packet and reset
-     - packets in reset and in cycles -3 to -1 are ignored; queued responses
-       are lost
+     - packets from the cycle in which ``rst_n`` is first sampled low through
+       cycle -1 are lost; responses leave normally for three cycles after
+       that cycle, and those still queued are lost
    * - response and grant word due in one cycle
      - the grant word goes out; the response waits for the next free cycle
    * - row refresh and take of one output in one step
-     - a later proposal for a refreshed output is dropped; a row bumped by an
-       earlier proposal does not refresh
+     - a later proposal for an output whose refresh raised its held weight is
+       dropped; after a refresh that keeps or lowers it, the take stands and
+       overwrites the refresh; a row bumped by an earlier proposal does not
+       refresh
    * - seed and running window
      - the seed loads at the window's first step, when the previous window's
        final state becomes the candidate

@@ -301,10 +301,10 @@ With a sign-off folder that does not exist, the grid-only run stopped at
      - Run
      - Worst drop at 1.25 times peak power
    * - ``sch_top_ir_vdd.png``
-     - sign-off of the routed ECO's second round
+     - sign-off of the routed ECO's third round
      - 3.50%
    * - ``sch_top_ir_vss.png``
-     - sign-off of the routed ECO's second round
+     - sign-off of the routed ECO's third round
      - 3.89%
    * - ``sch_tile_ir_vdd.png``
      - sign-off of the tile's final database
