@@ -690,7 +690,8 @@ mutants checks on the RTL:
    * - Check
      - Result
    * - bench, twelve runs
-     - all pass, ``cycles_per_match`` 8
+     - all pass, ``cycles_per_match`` 8.000 over the 437 grant words of the
+       workload's window, ``new_matches_per_slot`` 0.005
    * - coverage
      - 99.2% of lines, 98.6% of branches
    * - mutants

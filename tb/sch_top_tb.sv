@@ -65,9 +65,12 @@ module sch_top_tb;
 
   int last_strobe;
   int last_reset;
-  int figure_strobes;
-  int figure_first;
-  int figure_last;
+  logic [191:0] last_grant;
+  int window_slots;
+  int window_first;
+  int window_last;
+  int carried_matches;
+  int new_matches;
 
   // scan clock, never selected
   initial begin
@@ -163,6 +166,37 @@ module sch_top_tb;
     if (want_defined) begin
       compare_data(cycle, want_strobe, want_data);
     end
+    count_match(cycle, want_strobe, want_data);
+  endtask
+
+  function automatic bit holds_match(input logic [191:0] word);
+    for (int o = 0; o < PORTS; o++) begin
+      if (word[6*o + 5] === 1'b1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A due grant word counts as a committed match when it equals the model's
+  // word and grants at least one output. A lost or missing candidate leaves
+  // the earlier match on the link (empty after reset), which then differs
+  // from the model's word wherever the model committed a different match.
+  task automatic count_match(input int cycle, input logic want_strobe, input logic [191:0] want_data);
+    if (!want_strobe || cycle < figure_start || cycle >= figure_end) begin
+      return;
+    end
+    if (window_slots == 0) begin
+      window_first = cycle;
+    end
+    window_last = cycle;
+    window_slots++;
+    if (gnt_strobe === 1'b1 && gnt_data === want_data && holds_match(gnt_data)) begin
+      carried_matches++;
+      if (gnt_data !== last_grant) begin
+        new_matches++;
+      end
+    end
   endtask
 
   // checks that need no model
@@ -191,13 +225,7 @@ module sch_top_tb;
         protocol(cycle, $sformatf("gnt_strobe %0d cycles after the last one", cycle - last_strobe));
       end
       last_strobe = cycle;
-      if (cycle >= figure_start && cycle < figure_end) begin
-        if (figure_strobes == 0) begin
-          figure_first = cycle;
-        end
-        figure_last = cycle;
-        figure_strobes++;
-      end
+      last_grant = gnt_data;
     end else if (last_strobe >= 0 && last_reset < last_strobe - 3 && cycle - last_strobe == SLOT) begin
       protocol(cycle, "gnt_strobe missing 8 cycles after the last one");
     end
@@ -299,12 +327,21 @@ module sch_top_tb;
                stimulus_lines, expected_index, expected_lines);
       return;
     end
+
+    // throughput over the measured window
     if (figure_end > figure_start) begin
-      if (figure_strobes < 2) begin
-        $display("BENCH FAIL: %0d grant words in the measured window", figure_strobes);
+      if (window_slots == 0) begin
+        $display("BENCH FAIL: no grant word is due in the measured window");
         return;
       end
-      $display("FIGURE cycles_per_match %0.3f", real'(figure_last - figure_first) / real'(figure_strobes - 1));
+      $display("window: %0d slots, %0d grant words carry the committed match, %0d of them a new one",
+               window_slots, carried_matches, new_matches);
+      if (carried_matches == 0) begin
+        $display("BENCH FAIL: no grant word in the measured window carries the committed match");
+        return;
+      end
+      $display("FIGURE cycles_per_match %0.3f", real'(window_last - window_first + SLOT) / real'(carried_matches));
+      $display("FIGURE new_matches_per_slot %0.3f", real'(new_matches) / real'(window_slots));
       $display("FIGURE load_start_ns %0.1f", figure_start * period_ns);
     end
     if (mismatches != 0 || protocol_errors != 0) begin
@@ -332,9 +369,12 @@ module sch_top_tb;
     last_rst_n = 1'b0;
     last_strobe = -1;
     last_reset = 0;
-    figure_strobes = 0;
-    figure_first = 0;
-    figure_last = 0;
+    last_grant = '0;
+    window_slots = 0;
+    window_first = 0;
+    window_last = 0;
+    carried_matches = 0;
+    new_matches = 0;
     period_ns = 1.0;
     watchdog_ns = 0.0;
     test_name = "";

@@ -92,7 +92,7 @@ commits.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Committed matches, sustained | one per 8-cycle slot | `cycles_per_match` 8 at full uniform load | bench, workload run |
+| Committed matches, sustained | one per 8-cycle slot | `cycles_per_match` 8.000 at full uniform load: each of the 437 grant words due in the measured window carries the model's non-empty match; only 2 of them carry a new match (`new_matches_per_slot` 0.005), so a selector that stopped judging after the match settles would still read 8.000 | bench, workload run; record sign-off method |
 | Arrival notice to the weight bus | 40 cycles | 6 to 37 cycles over 512 arrivals | `tests/latency.py` |
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
