@@ -85,7 +85,7 @@ $(TILE_KEYS)/check.key: FORCE
 	$(call stage_key,flow/check_floorplan.tcl flow/lib/scan.tcl signoff/sch_tile.limits.toml,$(TILE_CONFIG),end)
 
 $(TILE_KEYS)/views.key: FORCE
-	$(call stage_key,flow/lib/views.tcl flow/lib/parasitics.tcl constraints/sch_tile_func.sdc,$(TILE_CONFIG),end)
+	$(call stage_key,flow/lib/views.tcl flow/lib/parasitics.tcl constraints/sch_tile_func.sdc,$(TILE_CONFIG),end,$(TILE_TIMED_PORTS))
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_KEYS)/synth.key
 	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -159,11 +159,21 @@ $(TILE_VIEWS)/sch_tile.lef: $(TILE_VIEW_RESULTS)/$(TILE_LEF_DB) $(TILE_KEYS)/vie
 	$(TILE_ORFS) $(TILE_VIEW_VARIANT) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_lef \
 		VIEW_DB=$(TILE_LEF_DB) VIEW_LEF=$@
 
+# The top times both of its modes through one Liberty view a corner, so the
+# view is written from the functional constraints with scan_en freed of
+# their case analysis, and every input but the clock must carry a setup and
+# a hold arc. The top's functional constraints hold scan_en at its own port.
+TILE_TIMED_PORTS = rst_n scan_en scan_in wb_valid wb_row wb_weight eng_start seed_valid seed_data
+TILE_VIEW_LOGS = $(TILE_WORK)/logs/asap7/sch_tile/$(if $(TILE_FINAL),eco,base)
+
 $(TILE_VIEWS)/sch_tile_%.lib: $(TILE_VIEW_RESULTS)/$(TILE_LIB_DB) $(TILE_KEYS)/views.key
 	@mkdir -p $(@D)
+	@rm -f $@.tmp
 	$(TILE_ORFS) $(TILE_VIEW_VARIANT) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$* \
-		VIEW_DB=$(TILE_LIB_DB) VIEW_CORNER=$* VIEW_SDC=constraints/sch_tile_func.sdc VIEW_LIB=$@ \
-		$(TILE_VIEW_SPEF)
+		VIEW_DB=$(TILE_LIB_DB) VIEW_CORNER=$* VIEW_SDC=constraints/sch_tile_func.sdc VIEW_FREE_PORTS=scan_en \
+		VIEW_TIMED_PORTS='$(TILE_TIMED_PORTS)' VIEW_LIB=$@.tmp $(TILE_VIEW_SPEF)
+	grep -q '^views: wrote' $(TILE_VIEW_LOGS)/views_$*.log
+	mv $@.tmp $@
 
 # An ECO round on a routed database and its extraction, for example
 # make tile-eco ECO_DB=6_final.odb ECO_SDC=6_final.sdc ECO_SPEF=build/sch_tile/results/asap7/sch_tile/base/6_final.spef \
@@ -252,12 +262,26 @@ test-check-floorplan: $(TILE_RESULTS)/3_3_place_gp.odb
 # run of its own. The tile's sign-off then runs beside the top's build, and
 # the top is also judged on its clock-tree database, beside its route. Every
 # level gets its verdict even when the other's build or sign-off fails.
+# The project's own sign-off scripts follow on the final databases: flat
+# timing at SS and FF in both modes, the simulations on the final netlists,
+# the layout measurements and the latency run. make signoff fails when any
+# verdict fails or any of them cannot run.
 SIGNOFF_JOBS ?= 5
-.PHONY: signoff signoff-tile signoff-top signoff-top-early signoff-top-built
+.PHONY: signoff signoff-tile signoff-top signoff-top-early signoff-top-built signoff-scripts latency
 signoff:
 	$(MAKE) tile-eco-final
 	$(MAKE) tile-views
-	$(MAKE) -k -j 3 signoff-tile signoff-top-early signoff-top-built
+	status=0; \
+	$(MAKE) -k -j 3 signoff-tile signoff-top-early signoff-top-built || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	exit $$status
+
+signoff-scripts: flat-timing-verdict sim-final measure-final latency
+
+# LATENCY_SHIFT adds cycles to every measurement, to see the run fail.
+LATENCY_SHIFT ?= 0
+latency:
+	python3 tests/latency.py --shift $(LATENCY_SHIFT)
 
 # The top's whole run comes last, alone, and takes more cores.
 signoff-top-built: top-final

@@ -514,9 +514,12 @@ databases.
    * - LEF
      - abstract for placement and routing
      - one
-   * - Liberty
-     - timing model of the level
+   * - Liberty, tile
+     - timing model of the tile for both modes
      - SS, TT, FF
+   * - Liberty, top
+     - timing model of the top in one mode
+     - ``func`` and ``shift`` at SS, TT and FF
    * - netlist
      - the final gate-level netlist with the scan chains stitched
      - one
@@ -527,11 +530,25 @@ databases.
      - the constraints of each mode
      - ``func``, ``shift``
 
+A timing model has no check on a port that its constraints hold constant.
+The tile's model is written from its functional constraints with
+``scan_en`` left free, so it carries the setup and hold of ``scan_en``
+and of every other input, and one model of a corner serves both of the
+top's modes.
+The top's functional constraints hold ``scan_en`` at the block's port,
+and its shift constraints time it into every tile.
+The top has a model for each mode, ``sch_top_func_<corner>.lib`` and
+``sch_top_shift_<corner>.lib``, written from that mode's constraints.
+The functional model times its inputs against ``clk`` and has no check on
+``scan_clk``, ``test_mode`` or ``scan_en``.
+The shift model times them against ``scan_clk``, with ``scan_en`` among
+them, and has no check on ``clk`` or ``test_mode``.
+
 The kit has no layout for ``fakeregfile_32x46``, so the ten counter macros
 are empty in the top's GDS, and their timing rests on the kit's typical-only
 model with a 10% derate.
-The kit has one set of extraction rules, and the sign-off run of the third
-build measured the same wire capacitance, 258.09 pF, at all three corners.
+The kit has one set of extraction rules, so the SPEF of each level stands
+for all three corners.
 The committed constraints name their reference register for the budgets
 through the sign-off command's own SDC procedure (``at_mean_arrival``).
 
@@ -562,6 +579,10 @@ The tile is signed off (record sch_tile routed ECO).
    * - flat timing
      - hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints,
        ``scan_in[22]`` and ``scan_in[21]`` into ``u_tile5``; setup is met
+   * - top timing of ``scan_en`` into the tiles
+     - not judged; the sign-off run read tile models written with
+       ``scan_en`` held constant, which have no check on it, and has not been
+       run on the models that now carry those checks
 
 Four mutants that survive the bench are also kept in the pending list, each
 with the reason why no port test found catches it.

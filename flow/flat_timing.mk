@@ -32,7 +32,7 @@ flat_libs = $(foreach vt,$(FLAT_VT),$(addprefix $(FLAT_LIB_DIR)/asap7sc7p5t_, \
 FLAT_LIBS_slow = $(call flat_libs,SS)
 FLAT_LIBS_fast = $(call flat_libs,FF)
 
-.PHONY: flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS))
+.PHONY: flat-timing flat-timing-verdict $(addprefix flat-timing-,$(FLAT_SESSIONS))
 flat-timing: $(FLAT_WORK)/summary.txt
 $(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(FLAT_WORK)/%.rpt
 
@@ -68,3 +68,18 @@ $(FLAT_WORK)/summary.txt: $(FLAT_SESSIONS:%=$(FLAT_WORK)/%.figures)
 	    hold_wns_ps hold_tns_ps setup_violations hold_violations; \
 	  cat $^; } > $@.tmp
 	mv $@.tmp $@
+
+# verdict
+# Every session must give its row, and a violating endpoint in any of them
+# fails the flat timing.
+flat-timing-verdict: $(FLAT_WORK)/summary.txt
+	@awk -v sessions=$(words $(FLAT_SESSIONS)) ' \
+		/^mode / { table = 1; next } \
+		!table || !NF { next } \
+		NF != 8 || $$7 !~ /^[0-9]+$$/ || $$8 !~ /^[0-9]+$$/ { print "flat timing: cannot read: " $$0; bad = 1; next } \
+		{ rows++ } \
+		$$7 + $$8 > 0 { print "flat timing: " $$1 " at " $$2 ", " $$7 " setup and " $$8 " hold violations"; bad = 1 } \
+		END { \
+			if (rows != sessions) { print "flat timing: " rows + 0 " of " sessions " sessions reported"; bad = 1 } \
+			print bad ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"; exit bad \
+		}' $<

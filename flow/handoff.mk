@@ -12,11 +12,16 @@ TILE_LOGS = $(TILE_WORK)/logs/asap7/sch_tile/eco
 
 define handoff_views
 $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v $(1)/$(2)_grid.json \
-	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).lib $(1)/$(2)_$(corner).spef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(2)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)/$(2)_$(mode).sdc)
 endef
-HANDOFF_TILE_VIEWS = $(call handoff_views,$(HANDOFF_TILE),sch_tile)
-HANDOFF_TOP_VIEWS = $(call handoff_views,$(HANDOFF_TOP),sch_top)
+
+# The tile has one Liberty view a corner, which serves both modes. The top
+# has one a mode and corner, since each of its modes holds test_mode.
+HANDOFF_TILE_VIEWS = $(call handoff_views,$(HANDOFF_TILE),sch_tile) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/sch_tile_$(corner).lib)
+HANDOFF_TOP_VIEWS = $(call handoff_views,$(HANDOFF_TOP),sch_top) \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/sch_top_$(mode)_$(corner).lib))
 
 .PHONY: handoff handoff-views handoff-final
 handoff-views: handoff-final $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS)
@@ -91,7 +96,6 @@ $(HANDOFF_TOP)/sch_top_%.sdc: constraints/sch_top_%.sdc flow/handoff/constraints
 	mv $@.tmp $@
 
 # the top's abstract and timing models
-# A model session loads one corner, with the tile's model of that corner.
 $(HANDOFF_TOP)/sch_top.lef: flow/handoff/abstract.tcl $(TOP_FINAL)/6_final.odb
 	@mkdir -p $(@D)
 	@rm -f $@.tmp
@@ -100,15 +104,25 @@ $(HANDOFF_TOP)/sch_top.lef: flow/handoff/abstract.tcl $(TOP_FINAL)/6_final.odb
 	grep -q '^abstract: done' $(TOP_ECO_LOGS)/handoff_lef.log
 	mv $@.tmp $@
 
-$(HANDOFF_TOP)/sch_top_%.lib: $(HANDOFF_TILE)/sch_tile_%.lib flow/handoff/liberty.tcl flow/lib/views.tcl \
-		constraints/sch_top_func.sdc $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef
-	@mkdir -p $(@D)
-	@rm -f $@.tmp
-	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=handoff_lib_$* \
-		VIEW_DB=6_final.odb VIEW_CORNER=$* VIEW_SDC=constraints/sch_top_func.sdc \
-		VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_LIB=$@.tmp VIEW_MACRO_LIBS='$(HANDOFF_RAM_LIB) $<'
-	grep -q '^liberty: done' $(TOP_ECO_LOGS)/handoff_lib_$*.log
-	mv $@.tmp $@
+# A model session loads one corner, with the tile's model of that corner,
+# and reads one mode's constraints. Each model must time the ports that its
+# mode times, which a port held by the mode's case analysis would not be.
+TOP_TIMED_PORTS_func = rst_n scan_in arr_strobe arr_flag arr_data
+TOP_TIMED_PORTS_shift = rst_n scan_en scan_in arr_strobe arr_flag arr_data
+
+define top_liberty
+$(HANDOFF_TOP)/sch_top_$(1)_%.lib: $(HANDOFF_TILE)/sch_tile_%.lib flow/handoff/liberty.tcl flow/lib/views.tcl \
+		constraints/sch_top_$(1).sdc $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.spef
+	@mkdir -p $$(@D)
+	@rm -f $$@.tmp
+	$(TOP_RUN) FLOW_VARIANT=eco RUN_SCRIPT=flow/handoff/liberty.tcl RUN_LOG_NAME_STEM=handoff_lib_$(1)_$$* \
+		VIEW_DB=6_final.odb VIEW_CORNER=$$* VIEW_SDC=constraints/sch_top_$(1).sdc \
+		VIEW_TIMED_PORTS='$(TOP_TIMED_PORTS_$(1))' VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_LIB=$$@.tmp \
+		VIEW_MACRO_LIBS='$(HANDOFF_RAM_LIB) $$<'
+	grep -q '^liberty: done' $(TOP_ECO_LOGS)/handoff_lib_$(1)_$$*.log
+	mv $$@.tmp $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call top_liberty,$(mode))))
 
 # grid definitions
 # The straps, vias and supply pins are read from the final database, and

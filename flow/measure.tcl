@@ -213,9 +213,35 @@ if {$design eq "sch_top"} {
   }
 }
 
+# limits
+set slvt_limit [setting MEASURE_SLVT_LIMIT]
+set channel_limit [setting MEASURE_CHANNEL_LIMIT]
+set misses {}
+set slvt [share [dict get $cells SL] $cell_count]
+if {$slvt > $slvt_limit} {
+  lappend misses [format "SLVT share %.2f%% of cells over %s%%" $slvt $slvt_limit]
+}
+if {$design eq "sch_top"} {
+  foreach gap $gaps {
+    lassign $gap kind between width
+    if {[um $width] > $channel_limit} {
+      lappend misses [format "%s %s %.3f um over %s um" $kind $between [um $width] $channel_limit]
+    }
+  }
+}
+lappend ::table "" [format "limits: SLVT share at most %s%% of cells%s" $slvt_limit \
+  [expr {$design eq "sch_top" ? ", channels at most $channel_limit um" : ""}]]
+foreach miss $misses {
+  lappend ::table "missed: $miss"
+}
+lappend ::table [expr {[llength $misses] ? "MEASURE FAIL" : "MEASURE PASS"}]
+
 set stream [open $out.tmp w]
 puts $stream [join $::table \n]
 close $stream
 file rename -force $out.tmp $out
 puts [join $::table \n]
 puts "measure: wrote $out"
+if {[llength $misses]} {
+  exit 1
+}

@@ -76,6 +76,21 @@ sim-final-scan_tile: sim-final-databases
 	$(call sim_final_run,scan_tile,tests/scan/run.py --netlist $(FINAL_TILE_DB))
 
 # layout measurements, one table a design in build/measure
-measure-final:
-	MEASURE_DB=$(FINAL_TILE_DB) MEASURE_DIR=$(MEASURE) $(SIM_TASKSET) openroad -no_init -no_splash -exit flow/measure.tcl
-	MEASURE_DB=$(FINAL_TOP_DB) MEASURE_DIR=$(MEASURE) $(SIM_TASKSET) openroad -no_init -no_splash -exit flow/measure.tcl
+# Each table ends with its verdict on the specification's SLVT share and, at
+# the top, its channel width between tiles, which the sign-off command does
+# not measure.
+MEASURE_SLVT_LIMIT = 35
+MEASURE_CHANNEL_LIMIT = 12
+.PHONY: measure-final-tile measure-final-top
+measure-final: measure-final-tile measure-final-top
+
+define measure_run
+	MEASURE_DB=$(1) MEASURE_DIR=$(MEASURE) MEASURE_SLVT_LIMIT=$(MEASURE_SLVT_LIMIT) \
+		MEASURE_CHANNEL_LIMIT=$(MEASURE_CHANNEL_LIMIT) $(SIM_TASKSET) openroad -no_init -no_splash -exit flow/measure.tcl
+endef
+
+measure-final-tile:
+	$(call measure_run,$(FINAL_TILE_DB))
+
+measure-final-top:
+	$(call measure_run,$(FINAL_TOP_DB))

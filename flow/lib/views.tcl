@@ -164,6 +164,14 @@ read_sdc $::env(VIEW_SDC)
 rename set_driving_cell ""
 rename views_set_driving_cell set_driving_cell
 
+# OpenSTA writes no check on a port that case analysis holds, so a model
+# that serves several modes of the level above frees the ports that one
+# mode's constraints hold. Each mode's constraints at that level then hold
+# the port at the block's own pin where the mode requires it.
+if {[info exists ::env(VIEW_FREE_PORTS)]} {
+  unset_case_analysis [get_ports $::env(VIEW_FREE_PORTS)]
+}
+
 source $::env(LAYER_PARASITICS_FILE)
 if {[info exists ::env(VIEW_SPEF)]} {
   read_spef $::env(VIEW_SPEF)
@@ -179,3 +187,40 @@ if {[regexp {^[4-6]_} $::env(VIEW_DB)]} {
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN_NAME) \
   $::env(VIEW_LIB)
+
+# timed ports
+# Every port or bus named in VIEW_TIMED_PORTS needs a setup and a hold arc
+# on each of its pins, or the model is removed.
+set checks [dict create]
+set pin ""
+set stream [open $::env(VIEW_LIB)]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    dict set checks $pin {}
+  } elseif {$pin ne "" && [regexp {^\s*timing_type : (setup|hold)_(rising|falling)\s*;} $line -> kind]} {
+    dict lappend checks $pin $kind
+  }
+}
+close $stream
+set missing {}
+foreach port $::env(VIEW_TIMED_PORTS) {
+  set found 0
+  dict for {pin kinds} $checks {
+    regsub {\[[0-9]+\]$} $pin {} base
+    if {$base ne $port} continue
+    incr found
+    foreach kind {setup hold} {
+      if {$kind ni $kinds} {
+        lappend missing "$kind on $pin"
+      }
+    }
+  }
+  if {$found == 0} {
+    lappend missing "pin $port"
+  }
+}
+if {[llength $missing]} {
+  file delete $::env(VIEW_LIB)
+  error "views: the model has no [join [lrange $missing 0 9] {, }] ([llength $missing] missing)"
+}
+puts "views: wrote $::env(VIEW_LIB) with setup and hold on [llength $::env(VIEW_TIMED_PORTS)] timed ports"

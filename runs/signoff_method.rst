@@ -1,0 +1,164 @@
+Sign-off method
+===============
+
+Three parts of the method judged less than the specification asks: the
+timing views dropped every check on ``scan_en``, ``make signoff`` ran none
+of the project's own sign-off scripts, and the bench's throughput figure
+could not fail.
+This record gives the cause and the change for each, the runs that show
+each new check failing on a bad input, and what has not been run since.
+
+Checks on scan_en in the timing views
+-------------------------------------
+
+The tile's Liberty views were written from its functional constraints,
+which hold ``scan_en`` at 0 by case analysis, and the top's hand-off view
+from its functional constraints, which also hold ``test_mode``.
+OpenSTA's ``write_timing_model`` writes no check on a pin that case
+analysis holds.
+A netlist of one ``SDFHx1_ASAP7_75t_R`` with D, SI and SE on ports shows
+it: with SE held, the model has setup and hold arcs on D and SI and none on
+SE, and without the case analysis SE gets both.
+
+The top's sign-off reads the tile's views in both modes.
+So neither mode judged ``scan_en`` from the block's port into any tile,
+although it drives the scan enable of every tile flop and the test enable
+of every clock gate.
+The delivered database's whole sign-off run (record sch_top routed ECO,
+section Whole sign-off run of the third round) was made on such views.
+
+``flow/lib/views.tcl`` now frees the ports named in ``VIEW_FREE_PORTS`` of
+their case analysis, and the tile's views free ``scan_en``, so one model of
+a corner serves both of the top's modes; the top's functional constraints
+hold ``scan_en`` at its own port.
+After writing a model, the script reads it back and removes it unless every
+port named in ``VIEW_TIMED_PORTS`` has a setup and a hold arc on each of
+its pins, and the make rule takes the model only after the script's last
+line.
+The tile names all of its inputs but the clock.
+The top's hand-off Liberty is now written for each mode, from that mode's
+constraints, with the ports that the mode times.
+
+The check was run on the placed tile at SS, once with the functional
+constraints as they stand and once with ``scan_en`` freed:
+
+.. code-block:: text
+
+   Error: views.tcl, 225 views: the model has no setup on scan_en, hold on scan_en (2 missing)
+   views: wrote .../tile_slow.lib with setup and hold on 9 timed ports
+
+The freed model gives ``scan_en`` a setup of 732 ps and a hold of -48 ps
+at SS on the placed database's ideal clock.
+
+make signoff and the project's scripts
+--------------------------------------
+
+The specification asks ``make signoff`` to run the sign-off command and
+the project's own scripts, and the design to be signed off only when both
+pass.
+The target ran the command alone.
+Flat timing (``flow/flat_timing.mk``), the simulations on the final
+netlists (``make sim-final``), the layout measurements and the latency run
+were separate targets, and nothing called ``tests/latency.py``.
+
+``make signoff`` now ends with ``make -k signoff-scripts``, which runs
+``flat-timing-verdict``, ``sim-final``, ``measure-final`` and ``latency``,
+and fails when any of them fails, also when the sign-off command's part
+has failed before it.
+The flat timing verdict fails on any violating endpoint and on a session
+row that is missing or cannot be read.
+The measurements end with a verdict on the SLVT share of each level, at
+most 35% of cells, and on every gap between tiles, at most 12 um.
+``make latency`` is also run by the test command.
+
+On this machine no final database existed, and ``make -k
+signoff-scripts`` ended with exit status 2 in 50 s:
+
+.. code-block:: text
+
+   flat timing: cannot read build/sch_top/results/asap7/sch_top/eco/6_final.v
+   sim-final: missing database build/sch_top/results/asap7/sch_top/eco/6_final.odb
+   Error: measure.tcl, 28 measure: no database build/sch_tile/results/asap7/sch_tile/eco/6_final.odb
+   arrival_to_weight_bus: 6 to 37 cycles over 512 measurements, limit 40: pass
+   candidate_to_grant: 4 to 4 cycles over 214 measurements, limit 4: pass
+   make: Target 'signoff-scripts' not remade because of errors.
+
+``make latency LATENCY_SHIFT=4`` failed both latencies (10 to 41 and 8
+cycles).
+The flat timing verdict was given the four session rows of the routed
+ECO's third round, as that record prints them, in place of a summary:
+
+.. code-block:: text
+
+   flat timing: func at fast, 0 setup and 2 hold violations
+   flat timing: shift at fast, 0 setup and 2 hold violations
+   FLAT TIMING FAIL
+
+With those hold counts set to 0 it passed, and with the last two rows
+replaced by a row of four fields it reported the row as unread and 2 of 4
+sessions.
+The measurement verdict has not yet met a failing layout.
+
+Throughput figure
+-----------------
+
+``cycles_per_match`` came from the spacing of ``gnt_strobe``, which the
+slot counter raises every 8 cycles whatever the engines and the selector
+do.
+It now divides the cycles of the measured window by the due grant words
+that equal the model's word and grant at least one output.
+A candidate that is lost, never produced, or judged and not committed
+leaves the earlier match on the link, so a slot counts only where the
+link carries the match that the model committed.
+``new_matches_per_slot`` gives the share of those words that carry a match
+other than the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - ``cycles_per_match``
+     - ``new_matches_per_slot``
+   * - strobe spacing
+     - 8.000
+     -
+   * - grant words carrying the committed match
+     - 8.000 (437 of 437 slots)
+     - 0.005 (2 of 437)
+
+Mutants made in a scratch copy of the RTL were run with the workload case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Result
+   * - ``merge_valid`` held low at the selector
+     - no word carries the match, BENCH FAIL
+   * - the engines' start strobes held low
+     - no word carries the match, BENCH FAIL
+   * - tile 6's candidate valid held low at its pair
+     - 430 of 437, ``cycles_per_match`` 8.130, BENCH FAIL on 48 mismatches
+   * - tile 5's candidate valid held low at its pair
+     - no word carries the match, BENCH FAIL
+   * - candidates dropped at the merge register from cycle 600 on
+     - 437 of 437, ``cycles_per_match`` 8.000, BENCH PASS
+
+The last row is a weakness of the figure and of the bench.
+The workload preloads the counters, so its match settles by cycle 580 and
+changes only twice in the window; after that a selector that judges
+nothing cannot be told apart at the ports.
+The lock, design and bench checks of both levels pass with the new
+figure, and coverage (99.2% of lines, 98.6% of branches) and the mutant
+counts (27 of 30, 26 of 30 with the design's bench alone, 19 of 20 in
+control) are as before.
+
+What was not run
+----------------
+
+The top's sign-off has not been run on tile views that carry the checks on
+``scan_en``, so whether ``scan_en`` meets setup and hold into every tile is
+not known.
+No ``make signoff`` has been run with the scripts, and the top's hand-off
+models of each mode have not been written, since neither level's final
+database existed on this machine when the changes were made.

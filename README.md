@@ -48,6 +48,11 @@ setup met at +4.9 ps), data slew (0.372 ns on the 4 loads of one net),
 clocks (100.8 ps slew at TT, one port register 105.6 ps from the mean) and
 IR (2.80% on VDD and 3.11% on VSS against 2.0%).
 The top's rows of `runs/signoff.csv` come from that run.
+That run read tile views written with `scan_en` held constant, which carry
+no check on it, so `scan_en` into the tiles was timed in neither of the
+top's modes.
+The tile's views now carry those checks, and the top's sign-off has not
+been run on them (record sign-off method).
 `make sim-final` passes all five runs on the final netlists of both
 levels, and flat timing meets setup (+3.5 ps) and misses hold by 4.2 ps at
 two scan inputs of `u_tile5` (record sch_top routed ECO, section Whole
@@ -93,8 +98,8 @@ commits.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Committed matches, sustained | one per 8-cycle slot | `cycles_per_match` 8.000 at full uniform load: each of the 437 grant words due in the measured window carries the model's non-empty match; only 2 of them carry a new match (`new_matches_per_slot` 0.005), so a selector that stopped judging after the match settles would still read 8.000 | bench, workload run; record sign-off method |
-| Arrival notice to the weight bus | 40 cycles | 6 to 37 cycles over 512 arrivals | `tests/latency.py` |
-| Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `tests/latency.py` |
+| Arrival notice to the weight bus | 40 cycles | 6 to 37 cycles over 512 arrivals | `make latency` |
+| Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `make latency` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
 | Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
 | SLVT share | at most 35% of cells | tile 8.4% placed, 12.1% final after the routed ECO's swaps; top 12.7% placed, 16.5% final after the routed ECO's third round | tile placement; the tile's routed ECO log; make measure-final on the top's final database, commit 7c5f7f2 |
@@ -147,7 +152,8 @@ The test command is `bash .ci/run`.
 It runs `signoff run` on the sources of both levels (lock, design, bench,
 coverage and mutants), takes the tile through global placement with its
 floorplan check and early sign-off, synthesises the top for its early
-sign-off, and runs `python3 -m pytest -q tests`.
+sign-off, runs `python3 -m pytest -q tests`, and measures the two fixed
+latencies on the RTL with `make latency`.
 
 | Command | Result |
 |---|---|
@@ -158,10 +164,11 @@ sign-off, and runs `python3 -m pytest -q tests`.
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-grt` | top through synthesis, floorplan, placement and trial global route in `build/sch_top/` |
 | `make top-cts`, `make top-route`, `make top-final` | top clock tree, routing (which stops after the global route if it leaves any overflow), and final stage with the routed ECO (flow variant `eco`: hold buffers and repeaters with an incremental route, a pass over that route's last violations on wider guides, then threshold-voltage swaps) |
 | `make top-ir` | grid-only IR analysis of the top |
-| `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one |
-| `make flat-timing` | flat timing of the top with its tiles in OpenSTA, four sessions (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
-| `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases |
-| `make handoff` | the hand-off views of both levels from their final databases (flow variant `eco` at both levels) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
+| `make signoff` | the tile to GDS, then the top to GDS with `signoff run` on the tile and on the top's clock-tree database beside it, then `signoff run` on the top, then the project's own scripts on the final databases (`make signoff-scripts`: flat timing with its verdict, `sim-final`, `measure-final` and `latency`); it fails when any verdict fails or any of them cannot run; `make signoff-tile`, `make signoff-top`, `make signoff-top-early` run one sign-off |
+| `make flat-timing`, `make flat-timing-verdict` | flat timing of the top with its tiles in OpenSTA, four sessions, and its verdict, which fails on any violating endpoint (`FLAT_TOP_NETLIST=`, `FLAT_TOP_SPEF=none` before the top is routed; `make top-cts-netlist` writes the clock-tree netlist) |
+| `make sim-final`, `make measure-final` | own simulations and layout measurements on the final databases; the measurements judge the SLVT share of each level and the channels between the tiles |
+| `make latency` | the two fixed latencies on the RTL (`tests/latency.py`) |
+| `make handoff` | the hand-off views of both levels from their final databases (flow variant `eco` at both levels) in `build/handoff/sch_tile/` and `build/handoff/sch_top/`: GDS, LEF, the final netlist with scan, Liberty and SPEF at SS, TT and FF (`_slow`, `_typical`, `_fast`; the tile's Liberty serves both modes and the top's is written for each mode, `sch_top_func_slow.lib` and `sch_top_shift_slow.lib` for example; the kit has one set of extraction rules, so the three SPEF files are one extraction), the SDC of `func` and `shift`, and the grid definition (`_grid.json`); it first builds the tile and the top to GDS where they are not built |
 | `make top-hold-report` | the hold buffers of the top's clock-tree database by region and by the class of pin that each chain of them ends at |
 | `make top-pin-order`, `make top-check` | the top's pin table in `doc/pin_order.rst` from the floorplan database, and the check of the placed pins against it |
 | `make sim-fourstate`, `make sim-bist`, `make sim-scan` | the project's own four-state, BIST and scan shift simulations (`NETLIST=...` for netlists) |
