@@ -331,11 +331,12 @@ def test_missing_netlist_fails(script, word):
 
 # layout measurements
 
-def measure(odb, name):
+def measure(odb, name, slvt_limit=35, channel_limit=12):
     out = SCRATCH / name / "measure"
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "flow" / "measure.tcl")],
                             capture_output=True, text=True, cwd=ROOT, timeout=300,
-                            env=dict(os.environ, MEASURE_DB=str(odb), MEASURE_DIR=str(out)))
+                            env=dict(os.environ, MEASURE_DB=str(odb), MEASURE_DIR=str(out),
+                                     MEASURE_SLVT_LIMIT=str(slvt_limit), MEASURE_CHANNEL_LIMIT=str(channel_limit)))
     print(result.stdout[-4000:])
     print(result.stderr[-2000:])
     return result, out
@@ -375,6 +376,7 @@ def test_measure_tile():
     assert re.search(r"^tap\s+2\s+0\.06$", table, re.M)
     assert re.search(r"^fill\s+3\s+0\.04$", table, re.M)
     assert re.search(r"^decap\s+1\s+0\.06$", table, re.M)
+    assert table.rstrip().endswith("MEASURE PASS")
 
 
 # A 70 x 30 um top without its north-east quarter holds eight 20 x 5 um tiles
@@ -406,7 +408,7 @@ def small_top_block(unplaced=()):
 
 def test_measure_top():
     odb = database("measure_top", small_top_block())
-    result, out = measure(odb, "measure_top")
+    result, out = measure(odb, "measure_top", slvt_limit=50)
     assert result.returncode == 0
     table = (out / "sch_top.txt").read_text()
     assert figure(table, "die area (um2)") == "1575.00"
@@ -417,6 +419,27 @@ def test_measure_top():
         + [("column gap", between, "2.000") for between in
            ["u_tile0/u_tile2", "u_tile1/u_tile3", "u_tile2/u_tile4", "u_tile3/u_tile5"]]
         + [("row gap", "u_tile1/u_tile6", "1.500")])
+    assert table.rstrip().endswith("MEASURE PASS")
+
+
+def test_measure_fails_over_the_slvt_share():
+    odb = database("measure_slvt", small_top_block())
+    result, out = measure(odb, "measure_slvt")
+    assert result.returncode != 0
+    table = (out / "sch_top.txt").read_text()
+    assert "missed: SLVT share 50.00% of cells over 35%" in table
+    assert table.rstrip().endswith("MEASURE FAIL")
+
+
+def test_measure_fails_on_a_wide_channel():
+    odb = database("measure_channel", small_top_block())
+    result, out = measure(odb, "measure_channel", slvt_limit=50, channel_limit=2.5)
+    assert result.returncode != 0
+    table = (out / "sch_top.txt").read_text()
+    misses = re.findall(r"^missed: pair channel (\S+) 3\.000 um over 2\.5 um$", table, re.M)
+    assert sorted(misses) == [f"u_tile{2 * k}/u_tile{2 * k + 1}" for k in range(4)]
+    assert "column gap" not in "".join(line for line in table.splitlines() if line.startswith("missed"))
+    assert table.rstrip().endswith("MEASURE FAIL")
 
 
 def test_measure_fails_on_an_unplaced_tile():
