@@ -580,9 +580,13 @@ The tile is signed off (record sch_tile routed ECO).
      - hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints,
        ``scan_in[22]`` and ``scan_in[21]`` into ``u_tile5``; setup is met
    * - top timing of ``scan_en`` into the tiles
-     - not judged; the sign-off run read tile models written with
-       ``scan_en`` held constant, which have no check on it, and has not been
-       run on the models that now carry those checks
+     - not judged at sign-off; the sign-off run read tile models written
+       with ``scan_en`` held constant, which have no check on it; an
+       estimate on a later build's clock tree with placement parasitics
+       gives +95.4 ps of hold at FF
+   * - top build from a clean checkout
+     - the global route leaves overflow in 2 gcells, so the flow stops
+       before the detailed route and the final database is not rebuilt
 
 Four mutants that survive the bench are also kept in the pending list, each
 with the reason why no port test found catches it.

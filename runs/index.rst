@@ -676,6 +676,24 @@ The record of each run is in this folder under the title given.
      - routing and LVS clean, DRC clean on the judged windows
      - 6,833.7
      - sch_top routed ECO
+   * - tile from an empty build folder (commit 711139b), whole sign-off run
+     - sign-off, SIGNOFF PASS
+     - +3.5
+     - 0
+     - +3.0
+     - 
+     - routing and DRC clean
+     - 5,886.5 (12.1% SLVT)
+     - sign-off method
+   * - top from an empty build folder (commit 711139b)
+     - global route, stopped on overflow
+     - -111.9
+     - -19,605
+     - -6.9
+     - 2 gcells
+     - 
+     - 
+     - sign-off method
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

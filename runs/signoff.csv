@@ -1,6 +1,7 @@
 name,figure,value
 sch_tile,bench_cycles_per_match,8
 sch_tile,bench_load_start_ns,516
+sch_tile,bench_new_matches_per_slot,0.005
 sch_tile,cell_area_um2,5886.53
 sch_tile,core_area_um2,9532.3
 sch_tile,die_area_um2,9889.19

@@ -97,7 +97,6 @@ ECO's third round, as that record prints them, in place of a summary:
 With those hold counts set to 0 it passed, and with the last two rows
 replaced by a row of four fields it reported the row as unread and 2 of 4
 sessions.
-The measurement verdict has not yet met a failing layout.
 
 Throughput figure
 -----------------
@@ -153,12 +152,106 @@ figure, and coverage (99.2% of lines, 98.6% of branches) and the mutant
 counts (27 of 30, 26 of 30 with the design's bench alone, 19 of 20 in
 control) are as before.
 
+make signoff from an empty build folder
+---------------------------------------
+
+The build folder of this machine was empty, so ``make tile-eco-final`` and
+then ``make signoff`` were run on commit 711139b from nothing, at the
+Makefile's 10 threads, beside the test command's dry runs.
+
+The tile was built to its final database and GDS in 2 hours 40 minutes.
+The base route ended with no violation after 80 minutes, and the routed ECO
+went from -82.4 ps of setup on 523 endpoints to +3.5 ps, with hold at
++3.0 ps and 12.1% SLVT cells.
+Each of the three Liberty views passed the timed-port check on all nine
+inputs:
+
+.. code-block:: text
+
+   views: wrote build/sch_tile/views/sch_tile_slow.lib.tmp with setup and hold on 9 timed ports
+
+.. list-table:: Checks on ``scan_en`` in the tile's final views, against the clock pin
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+   * - SS
+     - 833.5 and 877.4 ps
+     - 143.7 and 159.0 ps
+   * - FF
+     - 594.7 and 661.0 ps
+     - 97.8 and 103.0 ps
+
+The tile's sign-off in that run passed 27 checks and failed ``record``,
+since ``runs/signoff.csv`` had no row for the bench's new figure
+``bench_new_matches_per_slot``.
+A whole run of the tile's sign-off with ``--record`` on the same database
+then ended SIGNOFF PASS with 27 checks passed:
+
+.. code-block:: text
+
+   figures: bench_cycles_per_match=8 bench_new_matches_per_slot=0.005 bench_load_start_ns=516 synth_cells=40465 die_area_um2=9889.2 core_area_um2=9532.3 cell_area_um2=5886.5 wire_length_um=3.8424e+05 power_mw=13.137 period_ns=1 setup_slack_ns=0.003504 hold_slack_ns=0.002971 timed_endpoints=27843 exceptions=1 excepted_endpoints=0
+   SIGNOFF PASS sch_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+It added the new figure's row to ``runs/signoff.csv`` and left every other
+row of the tile as the run of commit d7a1714 had written it.
+
+The top was built through its clock tree, and its early sign-off on that
+database passed its five checks.
+Its global route then ended with overflow in 2 gcells, one on M4 and one
+on M6, against none in trial M20, from which the delivered database was
+built:
+
+.. code-block:: text
+
+   Total         10377094       1944553           18.74%             2 /  0 /  2
+   overflow: 2 gcells (M4 1, M6 1); no detailed route from this global route
+
+The first route's report names ``u_cand_west/net15384`` in a gcell of no
+capacity at (26.79, 120.84) um.
+Its estimated slacks, setup -111.9 ps and hold -6.9 ps after repair, and its
+clock, 531.2 to 556.7 ps for the middle 80% of the loads, are close to
+trial M20's.
+The flow does not route in detail from such a global route, so the top's
+build stopped there, the top's sign-off did not run, and the project's
+scripts ran without the top's final database:
+
+.. code-block:: text
+
+   flat timing: cannot read build/sch_top/results/asap7/sch_top/eco/6_final.v
+   sim-final: missing database build/sch_top/results/asap7/sch_top/eco/6_final.odb
+   MEASURE PASS                                       (tile, 12.09% SLVT cells)
+   Error: measure.tcl, 28 measure: no database build/sch_top/results/asap7/sch_top/eco/6_final.odb
+   candidate_to_grant: 4 to 4 cycles over 214 measurements, limit 4: pass
+   make: *** [Makefile:274: signoff] Error 1
+
+``make signoff`` thus failed with exit status 2, as the scripts that could
+not run require.
+
+scan_en into the tiles on the top's clock tree
+----------------------------------------------
+
+As an estimate ahead of a routed top, an OpenROAD session read the top's
+clock-tree database of that build, the kit's libraries of one corner, the
+counter macros' model, the tile's new view of that corner and the shift
+constraints, with placement parasitics and propagated clocks, and reported
+the checks at the eight tiles' ``scan_en`` pins.
+Hold at FF has +95.4 ps at ``u_tile0`` and at least +136.4 ps at the other
+tiles, and setup at SS has +5,357.3 ps.
+This is not a sign-off figure, and the session's script is not part of the
+flow.
+
 What was not run
 ----------------
 
 The top's sign-off has not been run on tile views that carry the checks on
-``scan_en``, so whether ``scan_en`` meets setup and hold into every tile is
-not known.
-No ``make signoff`` has been run with the scripts, and the top's hand-off
-models of each mode have not been written, since neither level's final
-database existed on this machine when the changes were made.
+``scan_en``, so whether ``scan_en`` meets setup and hold into every tile at
+sign-off is not known.
+The top's global route from an empty build folder does not reproduce trial
+M20's, so ``make signoff`` from a clean checkout does not reach the top's
+GDS, and the delivered top database cannot be rebuilt by ``make`` as the
+flow stands.
+The top's hand-off models of each mode have not been written, and the
+measurement verdict has been seen to fail only on the small databases of
+its tests.

@@ -18,16 +18,14 @@ The design is not signed off: the tile is, and the top is not.
 The RTL is frozen at commit 458e5fb; after it an RTL change needs a reason
 from a report, a review or a failing test.
 
-The tile's whole sign-off run with `--record` on commit d7a1714 ends
+The tile was built from an empty build folder by `make signoff` on commit
+711139b, and its whole sign-off run with `--record` on that database ends
 SIGNOFF PASS with 27 checks passed (setup +3.5 ps at SS, hold +3.0 ps at
-FF, data and clock slew met, routing and DRC clean), on the final database
-of its routed ECO (record sch_tile routed ECO, section Repeaters in a
-routed round).
-The tile's rows of `runs/signoff.csv` come from that run.
-The tile's ECO chain was run again with the stage script of commit
-7c5f7f2, in a copy of its build folder at 8 threads, and gave the same
-final DEF, netlist and SPEF (record sch_top routed ECO, section Whole
-sign-off run of the third round).
+FF, data and clock slew met, routing and DRC clean), with the same figures
+as the earlier run of commit d7a1714 (record sign-off method, section make
+signoff from an empty build folder).
+The tile's rows of `runs/signoff.csv` come from these two runs, the new
+bench figure's row from the second.
 
 The top's final database is the routed ECO's third round (commit 7c5f7f2)
 on trial M20, which ran the committed flow of commit a2d6f62 from the
@@ -52,7 +50,11 @@ That run read tile views written with `scan_en` held constant, which carry
 no check on it, so `scan_en` into the tiles was timed in neither of the
 top's modes.
 The tile's views now carry those checks, and the top's sign-off has not
-been run on them (record sign-off method).
+been run on them.
+On the clock-tree database of a later top build, with placement
+parasitics, `scan_en` has +95.4 ps of hold at FF and over 5 ns of setup at
+SS into the tiles, an estimate and not a sign-off figure (record sign-off
+method).
 `make sim-final` passes all five runs on the final netlists of both
 levels, and flat timing meets setup (+3.5 ps) and misses hold by 4.2 ps at
 two scan inputs of `u_tile5` (record sch_top routed ECO, section Whole
@@ -70,10 +72,14 @@ and the routed ECO stage repairs hold and data slew with an incremental
 route ahead of the threshold-voltage swaps (sch_top routed ECO).
 The tile's tree is gated at its leaves (sch_tile clock tree).
 
-The top was not rebuilt from a clean checkout in this state, and
-`make signoff` has not been run in one go since the third build (commit
-0d9c705, record sch_top third build), whose figures the table below still
-gives where no later run replaced them.
+In the same `make signoff` from an empty build folder the top's global
+route left overflow in 2 gcells, so the flow stopped before the detailed
+route, the top's sign-off did not run, and `make signoff` failed on the
+project's scripts, which found no final top database.
+The delivered top database therefore cannot be rebuilt by `make` as the
+flow stands (record sign-off method).
+The table below gives the figures of the third build (commit 0d9c705,
+record sch_top third build) where no later run replaced them.
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
@@ -109,8 +115,8 @@ commits.
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | none in trial M20 from the floorplan on the flow of commit a2d6f62, setup -125.8 ps and hold -12.0 ps estimated; 38,492 gcells in the last whole build | record: sch_top routability, section Router iterations on a small overflow; record: sch_top third build |
-| Tile timing, routed and extracted | sign-off slack | setup +3.5 ps at SS and hold +3.0 ps at FF, met, in both modes | tile's whole sign-off run, commit d7a1714; record sch_tile routed ECO, section Repeaters in a routed round |
-| Tile clock and data slew | 60 ps clock, 320 ps data | both met | tile's whole sign-off run, commit d7a1714 |
+| Tile timing, routed and extracted | sign-off slack | setup +3.5 ps at SS and hold +3.0 ps at FF, met, in both modes | tile's whole sign-off runs, commit d7a1714 and commit 711139b from an empty build folder; record sch_tile routed ECO, section Repeaters in a routed round |
+| Tile clock and data slew | 60 ps clock, 320 ps data | both met | tile's whole sign-off runs, commit d7a1714 and commit 711139b from an empty build folder |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
