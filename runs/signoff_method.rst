@@ -208,8 +208,13 @@ built:
    Total         10377094       1944553           18.74%             2 /  0 /  2
    overflow: 2 gcells (M4 1, M6 1); no detailed route from this global route
 
-The first route's report names ``u_cand_west/net15384`` in a gcell of no
-capacity at (26.79, 120.84) um.
+The congestion report names one gcell, (26.79, 120.84) to (27.36, 121.41)
+um on M6, with no capacity and one wire of ``u_cand_west/net15384``, the
+net from a candidate OR gate to its buffer.
+The gcell straddles the west edge of ``u_tile1`` at x = 27.02 um, and the
+tile's abstract closes M1 to M6 over the whole tile, which leaves the
+gcell no M6 track.
+The M4 gcell is not in the report and was not located.
 Its estimated slacks, setup -111.9 ps and hold -6.9 ps after repair, and its
 clock, 531.2 to 556.7 ps for the middle 80% of the loads, are close to
 trial M20's.
