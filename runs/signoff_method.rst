@@ -247,6 +247,13 @@ tiles, and setup at SS has +5,357.3 ps.
 This is not a sign-off figure, and the session's script is not part of the
 flow.
 
+The top's models of each mode were written at SS from the same database,
+with ``flow/handoff/liberty.tcl`` and the hand-off rule's timed ports, and
+both passed the timed-port check (5 ports in ``func``, 6 in ``shift``).
+The functional model has no check on ``scan_clk``, ``scan_en`` or
+``test_mode``, and the shift model none on ``clk`` or ``test_mode``, while
+its ``scan_en`` has setup and hold against ``scan_clk``.
+
 What was not run
 ----------------
 
@@ -257,6 +264,7 @@ The top's global route from an empty build folder does not reproduce trial
 M20's, so ``make signoff`` from a clean checkout does not reach the top's
 GDS, and the delivered top database cannot be rebuilt by ``make`` as the
 flow stands.
-The top's hand-off models of each mode have not been written, and the
+The top's hand-off models have not been written from a final database,
+and the
 measurement verdict has been seen to fail only on the small databases of
 its tests.
