@@ -81,11 +81,11 @@ top-base-final: top-route
 # sch_top routed ECO). The swaps change no wire, so the SDC is the one of
 # the rerouted database.
 #
-# The first run of this round stopped in its 26th detailed-route pass on a
-# pin of net18040 without an access point (DRT-1231), among the new cells
-# west of u_tile6, and a retry reroutes from the start, so that net loses
-# its wires with the edited ones.
-TOP_ECO_NETS = net18040
+# A detailed route that stops on a pin without an access point (DRT-1231)
+# is retried from the start with that pin's net named here, so that it
+# loses its wires with the edited ones. Net names change with every build,
+# and trial M20's net18040 is not one of this build's.
+TOP_ECO_NETS =
 TOP_FINAL = $(TOP_WORK)/results/asap7/sch_top/eco
 TOP_ECO_LOGS = $(TOP_WORK)/logs/asap7/sch_top/eco
 

@@ -49,27 +49,32 @@ pin_access
 # 64 nm pitch, so M7 over every tile, whose abstract closes M6, got half its
 # tracks, although no via can land there; the overflow over u_tile0 came
 # from that. The router takes the default vias from the OR_DEFAULT property
-# when any via has it, so every via but VIA78 is given it for the first
+# when any via has it, so every via but VIA78 is given it for each whole
 # route, which builds the capacities, and the property is removed after it.
-set tagged {}
-foreach via [[ord::get_db_tech] getVias] {
-  if {[$via getName] ne "VIA78"} {
-    lappend tagged [odb::dbStringProperty_create $via OR_DEFAULT 1]
-  }
-}
-
+#
 # The route is resistance-aware, so that long nets take the lower-resistance
 # upper layers. On the same clock-tree database, the first route's setup
 # estimate went from -377.5 to -297.0 ps and hold from -97.1 to -33.4 ps.
-# Twenty extra iterations clear the last few overflowed gcells without
-# detours; fifty on a route that overflowed on 1,590 gcells cleared all but
-# nine and took setup from -198.3 to -1,295.8 ps in detours
-# (record sch_top routability).
-global_route -resistance_aware -allow_congestion -congestion_iterations 20 -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt
-foreach property $tagged {
-  odb::dbProperty_destroy $property
+# The extra iterations stop once no gcell is overflowed. With twenty, the
+# clean build of commit 711139b left one M6 gcell at u_tile1's west edge,
+# and setup at -122.3 ps in detours; the same database needed 25 and then
+# read -15.1 ps. Fifty on a route that overflowed on 1,590 gcells cleared
+# all but nine and took setup from -198.3 to -1,295.8 ps in detours
+# (records sch_top routability and sign-off method).
+proc whole_route {report} {
+  set tagged {}
+  foreach via [[ord::get_db_tech] getVias] {
+    if {[$via getName] ne "VIA78"} {
+      lappend tagged [odb::dbStringProperty_create $via OR_DEFAULT 1]
+    }
+  }
+  global_route -resistance_aware -allow_congestion -congestion_iterations 40 -verbose \
+    -congestion_report_file $::env(REPORTS_DIR)/$report
+  foreach property $tagged {
+    odb::dbProperty_destroy $property
+  }
 }
+whole_route congestion.rpt
 
 # timing on global-route parasitics
 set_propagated_clock [all_clocks]
@@ -128,13 +133,13 @@ report_tns
 # electrical repair on global-route parasitics
 # Timing repair is left out: in incremental mode the resizer reroutes the
 # touched nets after every change, and on this route repair_design alone
-# made no progress in 25 minutes that way. It runs here before the
-# incremental route instead, which then reroutes its nets once.
+# made no progress in 25 minutes that way. The design is routed whole after
+# it, since an incremental route runs no extra iterations and leaves any
+# overflow that its nets make (one M4 gcell after the repair of the clean
+# build of commit 711139b).
 repair_design_helper
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+whole_route congestion_post_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
