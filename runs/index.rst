@@ -694,6 +694,15 @@ The record of each run is in this folder under the title given.
      - 
      - 
      - sign-off method
+   * - top, same clock-tree database, global route with 40 extra iterations and a whole route after repair (commit 2185e8d)
+     - global route
+     - -20.7
+     - -52.7
+     - -7.7
+     - none
+     - 
+     - 
+     - sign-off method
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a
 10.8 um pitch, and 1.57% and 1.48% at 5.4 um on the measured tile with 11.88 um

@@ -234,6 +234,111 @@ scripts ran without the top's final database:
 ``make signoff`` thus failed with exit status 2, as the scripts that could
 not run require.
 
+Extra iterations of the top's global route
+------------------------------------------
+
+The congestion report's one gcell lies on the route of a net that runs
+about 110 um down the west channel and climbs to M7 over ``u_tile1`` from
+an M6 wire that crosses the tile's edge.
+Its log shows that the first route used all 20 of its extra iterations
+with that gcell still overflowed, and that the incremental routes which
+follow it (clock splits, clock balance, electrical repair) run no extra
+iterations, so the M4 gcell came from the last of them and no later step
+could clear it.
+
+Two scratch runs of the first route alone, with 30 and 40 extra
+iterations, were made on the same clock-tree database.
+Both cleared the overflow in the 25th iteration and stopped there, with
+the same result, so the limit is not what decides it.
+``flow/sch_top/global_route.tcl`` now allows 40 extra iterations, and
+routes the whole design again with them after electrical repair in place
+of the incremental route (commit 2185e8d).
+The stage then gave, on the same clock-tree database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - 20 extra iterations, incremental route after repair
+     - 40 extra iterations, whole route after repair
+   * - first route, overflow
+     - 1 gcell after 20 iterations
+     - none after 25
+   * - first route, wire length
+     - 1,217,608 um
+     - 1,181,531 um
+   * - first route, setup / hold
+     - -122.3 / -8.9 ps
+     - -15.1 / -6.4 ps
+   * - clock balance
+     - 364 buffers, setup -112.6 ps
+     - 324 buffers, setup -49.8 ps
+   * - electrical repair
+     - 427 buffers on 228 nets, 825 s
+     - 280 buffers on 159 nets, 250 s
+   * - route after repair, overflow
+     - 2 gcells (M4 1, M6 1)
+     - none after 13 iterations
+   * - after repair, setup / hold / setup TNS
+     - -111.9 / -6.9 / -19,605 ps
+     - -20.7 / -7.7 / -52.7 ps
+   * - clock loads, middle 80%
+     - 531.2 to 556.7 ps
+     - 494.2 to 518.2 ps
+
+All slacks here are estimates on global-route parasitics.
+The stage took 77 minutes on 10 threads.
+``flow/sch_top/overflow.py`` passed the new route, and the flow's
+detailed route started from it on 10 threads.
+It had not ended when this record was last changed.
+Its first two passes took 41 and 45 minutes, the third 16, and each later
+one 4 to 11, with peak memory at 26.4 GB, and the violations after each
+pass were:
+
+.. code-block:: text
+
+   27406 5635 4266 481 194 172 162 145 140
+
+Trial M20's route had left 28,914, 5,578, 4,387 and 314 after its first
+four passes.
+The 140 left after the ninth pass are mostly on M6 and M7:
+
+.. code-block:: text
+
+   Viol/Layer          M2     M3     M4     M5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0      1      0
+   Metal Spacing        0      0      0      0      4      0     34
+   Short                8      8     12     12     52      0      9
+
+The router's report after the sixth pass (172 violations) was sorted by
+place and net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations
+     - Where
+   * - 62
+     - shorts on M2 to M6 between nets of the west channel and the
+       obstruction of ``u_tile0``, ``u_tile1`` or ``u_tile6``, within
+       0.35 um of the tiles' west edge at x = 27.024 um
+   * - 57
+     - wires of the pair candidate buses (``pair_cand_data``), 33 of them
+       M6 shorts or spacing against a tile's obstruction and its grid
+       straps inside ``u_tile0``, ``u_tile2`` or ``u_tile6``, the rest M7
+       spacing
+   * - 21
+     - M7 spacing and shorts between wires of the weight and seed buses and
+       the grid's supply nets at y = 34.1 um, just below the south edges
+       of ``u_tile0``, ``u_tile2`` and ``u_tile4``
+   * - 32
+     - others, spread over the die
+
+Trial M20's last 10 were of the second kind (record sch_top routability).
+The first kind lies in the gcell column that straddles the tiles' west
+edge, where the global route found capacity; how the router counts the
+tracks of that column was not looked into.
+
 scan_en into the tiles on the top's clock tree
 ----------------------------------------------
 
@@ -260,10 +365,10 @@ What was not run
 The top's sign-off has not been run on tile views that carry the checks on
 ``scan_en``, so whether ``scan_en`` meets setup and hold into every tile at
 sign-off is not known.
-The top's global route from an empty build folder does not reproduce trial
-M20's, so ``make signoff`` from a clean checkout does not reach the top's
-GDS, and the delivered top database cannot be rebuilt by ``make`` as the
-flow stands.
+The top's detailed route from the new global route had not ended when
+this record was last changed, so no routed top of the current flow exists,
+``make signoff`` from a clean checkout has not been seen to reach the top's
+GDS, and the delivered top database has not been rebuilt by ``make``.
 The top's hand-off models have not been written from a final database,
 and the
 measurement verdict has been seen to fail only on the small databases of

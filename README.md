@@ -76,8 +76,16 @@ In the same `make signoff` from an empty build folder the top's global
 route left overflow in 2 gcells, so the flow stopped before the detailed
 route, the top's sign-off did not run, and `make signoff` failed on the
 project's scripts, which found no final top database.
-The delivered top database therefore cannot be rebuilt by `make` as the
-flow stands (record sign-off method).
+The global route now allows 40 extra iterations and routes the whole
+design again after electrical repair (commit 2185e8d).
+On the same clock-tree database it leaves no overflow, with setup
+estimated at -20.7 ps against -111.9 ps, and the detailed route runs from
+it (record sign-off method, section Extra iterations of the top's global
+route).
+The detailed route from it had not ended when this README was last
+changed, with 140 violations left after its ninth pass, so the delivered
+top database has not been rebuilt by `make`, and the top's sign-off on
+the tile's new views has not run.
 The table below gives the figures of the third build (commit 0d9c705,
 record sch_top third build) where no later run replaced them.
 
@@ -114,7 +122,7 @@ commits.
 | Static IR drop, both levels | 3% at 1.25 times peak power | 3.71% VDD and 4.12% VSS, the top's worst drops scaled to 1.25 times plus the tile's at 1.25 times (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO; record: sch_tile final database |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
-| Top global route | no overflow | none in trial M20 from the floorplan on the flow of commit a2d6f62, setup -125.8 ps and hold -12.0 ps estimated; 38,492 gcells in the last whole build | record: sch_top routability, section Router iterations on a small overflow; record: sch_top third build |
+| Top global route | no overflow | none from the clock-tree database of the build from an empty folder (commit 711139b) on the flow of commit 2185e8d, setup -20.7 ps and hold -7.7 ps estimated; 2 gcells on the flow of commit 711139b; none in trial M20, from which the delivered database was built | record: sign-off method, section Extra iterations of the top's global route; record: sch_top routability |
 | Tile timing, routed and extracted | sign-off slack | setup +3.5 ps at SS and hold +3.0 ps at FF, met, in both modes | tile's whole sign-off runs, commit d7a1714 and commit 711139b from an empty build folder; record sch_tile routed ECO, section Repeaters in a routed round |
 | Tile clock and data slew | 60 ps clock, 320 ps data | both met | tile's whole sign-off runs, commit d7a1714 and commit 711139b from an empty build folder |
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
