@@ -335,9 +335,16 @@ place and net:
      - others, spread over the die
 
 Trial M20's last 10 were of the second kind (record sch_top routability).
-The first kind lies in the gcell column that straddles the tiles' west
-edge, where the global route found capacity; how the router counts the
-tracks of that column was not looked into.
+The first kind lies in the gcell column that straddles the west column's
+tiles' west edge at x = 27.024 um.
+The new global route's guides hold 18 horizontal wires (8 on M2, 7 on M4,
+3 on M6) that run from the channel through that column into the next
+gcell, which lies wholly inside a tile, where the abstract leaves those
+layers no track, while the route reported no overflow.
+Vertical wires through the column are all on M7, which the tiles leave
+open.
+Why the router gave the edges into the tiles capacity on M2 to M6 was
+not looked into.
 
 scan_en into the tiles on the top's clock tree
 ----------------------------------------------
