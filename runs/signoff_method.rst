@@ -337,14 +337,19 @@ place and net:
 Trial M20's last 10 were of the second kind (record sch_top routability).
 The first kind lies in the gcell column that straddles the west column's
 tiles' west edge at x = 27.024 um.
-The new global route's guides hold 18 horizontal wires (8 on M2, 7 on M4,
-3 on M6) that run from the channel through that column into the next
-gcell, which lies wholly inside a tile, where the abstract leaves those
-layers no track, while the route reported no overflow.
-Vertical wires through the column are all on M7, which the tiles leave
+The new global route has 18 horizontal guides (8 on M2, 7 on M4, 3 on M6)
+that reach from the channel through that column into the next gcell,
+which lies wholly inside a tile, where the abstract leaves those layers no
+track, while the route reported no overflow.
+Whether the router's wires enter that gcell or the guides are only drawn
+one gcell wider than the wires was not read.
+Vertical guides through the column are all on M7, which the tiles leave
 open.
-Why the router gave the edges into the tiles capacity on M2 to M6 was
-not looked into.
+A scratch first route on the same clock-tree database, with M2, M4 and M6
+closed over each tile and 0.4 um beyond its west and east edges by
+``set_global_routing_region_adjustment`` at 1.0, left no overflow after
+20 extra iterations and read setup at -9.5 ps, but its guides reach into
+the tiles as before (8, 7 and 2), so that adjustment is no fix.
 
 scan_en into the tiles on the top's clock tree
 ----------------------------------------------
