@@ -186,16 +186,16 @@ load and every engine busy, with each counter macro taken as 2 mW.
    * - Figure
      - Value
    * - power at the workload's activity
-     - 218.3 mW
+     - 218.5 mW
    * - static drop of the top at that power
-     - 2.80% on VDD at ``u_voq_ctr.u_ram5``, 3.11% on VSS at
-       ``u_voq_ctr.u_ram4``, against 2.0%
+     - 2.85% on VDD and 3.83% on VSS, at delay buffers of the clock
+       balance at the west edge, against 2.0%
    * - the same, scaled to 1.25 times peak power
-     - 3.50% on VDD and 3.89% on VSS, against 2.5%
+     - 3.56% on VDD and 4.79% on VSS, against 2.5%
 
-These figures come from the top's whole sign-off run on the routed ECO's
-third round (record sch_top routed ECO, section Whole sign-off run of the
-third round).
+These figures come from the top's partial sign-off run on the routed ECO
+of the guarded route (record sign-off method, section The top's sign-off
+on the routed database).
 
 Corners
 -------
@@ -269,20 +269,22 @@ nearest the mean.
      - Arrival
    * - SS
      - mean over the 48,655 registers of the top and its tiles
-     - 491.0 ps
+     - 475.0 ps
    * - SS
      - mean over the top's own 7,055 registers
-     - 494.6 ps
+     - 492.5 ps
+   * - TT
+     - mean over the top's own registers
+     - 383.8 ps
    * - FF
-     - ``u_voq_ctr.arrival_entry[3][123]``, from which the sign-off counts
-       the input budgets
-     - 300.3 ps
+     - mean over the top's own registers
+     - 324.0 ps
 
-The SS figures come from flat timing on the final netlists and SPEF of both
-levels, and the FF figure from the top's whole sign-off run, both on the
-routed ECO's third round (record sch_top routed ECO, section Whole sign-off
-run of the third round).
-The arrival at TT was not reported.
+The means over the top's own registers are those from which the sign-off
+counts the budgets, and the mean over all registers comes from flat
+timing, both on the final netlists and SPEF of the routed ECO of the
+guarded route (record sign-off method, section The top's sign-off on the
+routed database).
 
 Reset
 -----
@@ -363,11 +365,11 @@ with 5 fF.
 ``test_mode`` is held at 0 in functional mode and at 1 in scan shift mode,
 and ``scan_en`` at 0 in functional mode, by case analysis.
 
-In the top's whole sign-off run on the routed ECO's third round, every path
-meets setup at SS with a worst slack of +4.9 ps, and every path in
-functional mode meets hold with a worst slack of +0.5 ps at FF, so both
-links meet their budgets (record sch_top routed ECO, section Whole sign-off
-run of the third round).
+In the top's partial sign-off run on the routed ECO of the guarded route,
+every path meets setup at SS with a worst slack of +5.7 ps, and every path
+in functional mode meets hold with a worst slack of +3.9 ps at FF, so both
+links meet their budgets (record sign-off method, section The top's
+sign-off on the routed database).
 The slack of the link ports alone was not reported.
 
 Tile port budgets
@@ -423,9 +425,10 @@ Every flop is a scan flop, and the kit's scan flop has only an inverting
 output, so a chain may invert its data.
 The length and inversion of each chain are fixed by the final netlist.
 The scan shift simulation of ``make sim-final`` on the final netlists of the
-tile's routed ECO and the top's routed ECO third round shifted a pattern
-through all 36 chains intact, 48,645 scan flops in all (record sch_top
-routed ECO, section Whole sign-off run of the third round).
+tile's routed ECO and the top's routed ECO of the guarded route shifted a
+pattern through all 36 chains intact, 1,300 to 1,762 flops a chain and
+48,645 scan flops in all (record sign-off method, section The top's
+sign-off on the routed database).
 
 In functional use ``test_mode`` and ``scan_en`` are 0 and ``scan_in`` is
 ignored.
@@ -556,8 +559,9 @@ Open items
 ----------
 
 Each item below stands in the pending list of the sign-off.
-The top's figures come from its whole sign-off run on the routed ECO's
-third round (record sch_top routed ECO), which ended SIGNOFF OPEN.
+The top's figures come from its partial sign-off runs on the routed ECO of
+the guarded route (record sign-off method, section The top's sign-off on
+the routed database); no whole run has been made on that database.
 The tile is signed off (record sch_tile routed ECO).
 
 .. list-table::
@@ -565,28 +569,20 @@ The tile is signed off (record sch_tile routed ECO).
 
    * - Item
      - Figure
-   * - top hold
-     - -0.04 ps at FF in shift on 1 endpoint, ``scan_in[16]`` into
-       ``u_tile4/scan_in[0]``; setup is met at +4.9 ps
    * - top clock slew and port skew
-     - 100.8 ps at TT against 60 ps on 110 pins, and
-       ``u_wbus.hist_data[57]`` 105.6 ps from the mean at SS against 50 ps
-   * - top data slew
-     - 0.372 ns at SS against 0.32 ns on the 4 loads of ``_25286_``
+     - 101.8 ps at TT against 60 ps on 129 pins, and
+       ``u_wbus.hist_data[57]`` 88.2 ps from the mean at SS against 50 ps
    * - top static drop
-     - 2.80% on VDD and 3.11% on VSS against 2.0%, at the counter macros on
-       the west edge, at the workload's 218.3 mW
+     - 2.85% on VDD and 3.83% on VSS against 2.0%, at delay buffers of the
+       clock balance at the west edge, at the workload's 218.5 mW
    * - flat timing
-     - hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints,
-       ``scan_in[22]`` and ``scan_in[21]`` into ``u_tile5``; setup is met
-   * - top timing of ``scan_en`` into the tiles
-     - not judged at sign-off; the sign-off run read tile models written
-       with ``scan_en`` held constant, which have no check on it; an
-       estimate on a later build's clock tree with placement parasitics
-       gives +95.4 ps of hold at FF
-   * - top build from a clean checkout
-     - the global route leaves overflow in 2 gcells, so the flow stops
-       before the detailed route and the final database is not rebuilt
+     - hold -6.4 ps at FF in func and -7.0 ps in shift on 3 input paths
+       from ``arr_strobe`` and ``scan_in[35]``, whose budgets flat timing
+       counts from a mean clock arrival 11.5 ps earlier than the sign-off's;
+       setup is met
+
+Setup and hold, data slew, routing and LVS pass, and ``scan_en`` meets
+setup and hold into every tile in the shift mode.
 
 Four mutants that survive the bench are also kept in the pending list, each
 with the reason why no port test found catches it.

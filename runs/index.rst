@@ -722,13 +722,31 @@ The record of each run is in this folder under the title given.
      - 
      - sign-off method
    * - top, same clock-tree database, global route with guard bands at the tiles' edges (commit cd77194)
-     - detailed route, 92 violations after 13 passes, not ended
+     - detailed route in a scratch folder, stopped after 13 passes
      - -34.8
      - -827.8
      - +1.4
      - none
      - 92 router violations
      - 
+     - sign-off method
+   * - top, ``make top-final`` on commit fc4bf0b, detailed route of the guarded global route
+     - base final database, partial sign-off run
+     - -66.3
+     - -4,143
+     - +3.9
+     - none
+     - 8 router violations after 54 passes
+     - 
+     - sign-off method
+   * - top, routed ECO of that route (74 hold buffers, 85 repeaters, a pass over 10 violations, 552 swaps)
+     - final database and GDS, two partial sign-off runs
+     - +5.7
+     - 0.0
+     - +3.3
+     - none
+     - no router violation, LVS pass
+     - 6,880.5
      - sign-off method
 
 The grid-only IR runs gave 1.78% on VDD and 2.14% on VSS with M7 straps at a

@@ -485,29 +485,65 @@ are to take back.
 Made again by ``make`` on commit cd77194 over the same clock-tree
 database, the stage wrote the same guides byte for byte, and only its own
 key changed, so no earlier stage of the top ran again.
-The flow's detailed route step was run on the guarded route on 10
-threads, in a scratch folder, and had not ended when this record was last
-changed.
-Its violations after each pass, against the route without bands:
+The flow's detailed route step was first run on the guarded route on 10
+threads in a scratch folder, and stopped after 13 passes.
+``make top-final`` on commit fc4bf0b then ran it from the keyed global
+route, with the same violations after each of those passes, and it ended
+after 54 passes with 8 violations, in 2 hours 9 minutes with a peak of
+44.6 GB of the machine's 47 GB:
 
 .. code-block:: text
 
-   with bands      29226 5677 4229 326 169 128 122 117 106 104 97 92 92
-   without bands   27406 5635 4266 481 194 172 162 145 140 133 127 117 117 109 105 102
+   passes 1 to 13    29226 5677 4229 326 169 128 122 117 106 104 97 92 92
+   passes 14 to 27   39 39 39 30 58 50 45 45 38 38 38 38 104 14
+   passes 28 to 54   10 (24 passes), then 8 (3 passes)
 
+The route without bands had left 102 violations after 16 passes.
 The first two passes took 19 and 21 minutes, the third 9, the fourth
-5.5 and each later one about 2, with a peak of 26.2 GB.
-The router's report after the sixth pass (128 violations) has none within
+5.5 and each later one between 1 and 2.
+The router's report after the sixth pass (128 violations) had none within
 0.6 um of the west column's west edge and 2 within 0.6 um of a south
 tile's bottom edge, against the 62 at that edge and the 21 under the
 south tiles in the report of the route without bands.
-What is left lies mostly on M6 and M7 over the tiles, away from their
-edges, and 40 violations lie outside the tiles.
-The candidate buses (``pair_cand_data``) are in 58 of the 128: 31 M6
-shorts against a tile's obstruction or its supply straps and 22 M7
-shorts and spacing violations against the top's VDD and VSS straps.
-The arrival bus and the weight buses take most of the rest.
-Their cause was not looked into.
+Most of the rest lay on M6 and M7 over the tiles, away from their edges,
+with the candidate buses (``pair_cand_data``) in 58 of the 128, and 40
+outside the tiles.
+The 8 that the route left are M6 shorts of four candidate bus nets
+inside ``u_tile0`` (``pair_cand_data[755]`` and ``[765]``, against the
+tile's obstruction and its VSS straps) and ``u_tile4`` (``[328]`` and
+``[382]``), which the routed ECO routes again.
+
+Routed ECO of the guarded route
+-------------------------------
+
+``make top-final`` went on from the base variant's final database through
+the routed ECO chain of commit fc4bf0b, without a change.
+The stage read the base database as the sign-off's slack and electrical
+checks did: setup -66.3 ps at SS in ``func`` (183 of 17,892 endpoints,
+-4,143 ps in all), hold +3.9 ps at FF, and data slew over its limit on 28
+pins at SS (worst 0.658 ns at ``u_wbus.u_drop_east/wb_weight[259]``).
+The round added 74 hold buffers and 85 data repeaters, and routed 2,265
+nets again, with the four candidate bus nets of the base route's last
+violations among them.
+The incremental global route left no overflow.
+The detailed route took 49 passes and 1 hour 4 minutes, with a peak of
+35.8 GB, and left 10 violations on one net:
+
+.. code-block:: text
+
+   passes 1 to 17    11018 949 466 105 64 24 24 13 13 13 13 13 13 13 12 12 10
+   passes 18 to 49   10
+   violation type: Short
+           srcs: inst:u_tile0 net:pair_cand_data\[765\]   (5, M6)
+           srcs: net:pair_cand_data\[765\] net:VSS       (3, M6)
+           srcs: net:VDD net:pair_cand_data\[765\]       (2, M6)
+
+The pass over the round's last violations routed that net again on guides
+widened by 80 boxes, and ended clean after five passes (143, 1, 1, 1, 0)
+in 34 minutes.
+The threshold-voltage swaps then took setup from -54.5 ps (TNS -3,599.3
+ps) to +5.7 ps in four rounds that made 552 cells faster, with hold at
++8.3 ps, as read by the stage on the extraction of the rerouted database.
 
 scan_en into the tiles on the top's clock tree
 ----------------------------------------------
@@ -529,17 +565,122 @@ The functional model has no check on ``scan_clk``, ``scan_en`` or
 ``test_mode``, and the shift model none on ``clk`` or ``test_mode``, while
 its ``scan_en`` has setup and hold against ``scan_clk``.
 
+The top's sign-off on the routed database
+-----------------------------------------
+
+The top's sign-off checks were run on the routed ECO's final database in
+two partial runs (``--only``), one of the layout, logic and timing checks
+but DRC, LVS and levels, and one of DRC, LVS and levels, with the tiles
+timed through their views that carry the checks on ``scan_en``.
+No whole run was made on this database.
+The slack and electrical checks passed but for their pending rows, under
+which nothing failed, and the rows were removed.
+DRC passed on the 385 of 1,922 windows that the deck judged (in 63
+minutes on 5 cores), and LVS and levels passed.
+The figures against those of the earlier build's third round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third round of the earlier build
+     - Routed ECO of the guarded route
+   * - setup at SS
+     - +4.9 ps
+     - +5.7 ps
+   * - hold at FF
+     - +0.5 ps in func, -0.04 ps in shift
+     - +3.9 ps in func, +3.3 ps in shift
+   * - data slew at SS
+     - 0.372 ns on 4 pins
+     - met, worst 0.314 ns
+   * - clock slew at TT
+     - 100.8 ps on 110 pins
+     - 101.8 ps on 129 pins
+   * - port register from the mean at SS
+     - 105.6 ps
+     - 88.2 ps
+   * - static drop, VDD and VSS
+     - 2.80% and 3.11%
+     - 2.85% and 3.83%
+   * - power on the workload
+     - 218.3 mW
+     - 218.5 mW
+   * - routing, LVS
+     - clean, pass
+     - clean, pass
+
+In the shift mode ``scan_en`` has its setup and hold checks at all eight
+tiles, and meets them with wide margins: setup +4,917.2 ps at SS
+(``u_tile3``), hold +330.5 ps at FF and +611.9 ps at SS (``u_tile0``).
+In the functional mode the top's constraints hold ``scan_en`` at 0 at the
+block's port, so its path into the tiles is not timed there.
+The same checks on the base variant's final database before the ECO, run
+through a copy of ``signoff/sch_top.toml`` outside the tree whose database
+entries name that database, gave the same ``scan_en`` figures within 2 ps.
+
+The worst hold paths at FF are input paths, ``arr_strobe`` into
+``u_arr_rx.packet_valid`` (+3.3 ps in shift, +3.9 ps in func) and
+``scan_in[35]`` into ``u_selector.rolling_carry[11]``.
+The static drop now peaks at delay buffers of the global route's clock
+balance at the west edge (``clkdelay_grt_17226268`` at x = 2.7 um on
+VSS), where the earlier build peaked at the counter macros; the cause was
+not looked into.
+The goals check could not judge ``bench_cycles_per_match``, since the
+bench was not part of the run.
+
+Flat timing on the final netlists and SPEF of both levels
+(``make -k signoff-scripts`` on commit fc4bf0b) meets setup and misses
+hold at FF on three input paths, which the top's sign-off reads at +3.3
+to +8.0 ps:
+
+.. code-block:: text
+
+   mode   corner setup_wns_ps setup_tns_ps  hold_wns_ps  hold_tns_ps setup_violations hold_violations
+   func   slow            3.5          0.0         16.8          0.0                0               0
+   func   fast          192.5          0.0         -6.4        -14.2                0               3
+   shift  slow         4866.0          0.0         16.8          0.0                0               0
+   shift  fast         5607.3          0.0         -7.0        -15.8                0               3
+
+The three are ``arr_strobe`` into ``u_arr_rx.packet_valid`` and
+``u_arr_rx.strobe_port``, and ``scan_in[35]`` into
+``u_selector.rolling_carry[11]``.
+The port budgets count from the mean clock arrival at the registers.
+The top's sign-off reads the tiles as views, so its mean counts the top's
+registers alone, while flat timing counts the tiles' registers too:
+
+.. code-block:: text
+
+   Port budgets count from the mean clock arrival of clk, 312.6 ps over all 48655 registers,
+   where the top's registers alone have 324.1 ps over 7055.
+
+The input budgets therefore start 11.5 ps earlier in flat timing, which
+takes the same amount from the hold slack of every input path.
+The misses at the scan inputs of ``u_tile5`` that flat timing found on the
+earlier build are gone.
+
+The rest of that run passed: ``make sim-final`` passed all five runs on
+the final netlists (the four-state run of 407 cycles with no unknown
+output, BIST clean and with a stuck bit in each of the ten macros, three
+clearing runs, and scan shift through the top's 36 chains of 1,300 to
+1,762 flops and the tile's four), ``make measure-final`` gave 16.35% of
+the top's 48,482 cells SLVT and pair channels of 11.880 um, and ``make
+latency`` passed.
+``make -k signoff-scripts`` ended with exit status 2, on the flat timing
+verdict alone.
+
+``make handoff-views`` wrote the hand-off views of both levels from these
+final databases, and the top's models of each mode at SS, TT and FF passed
+the timed-port check, with setup and hold on 5 ports in ``func`` and 6 in
+``shift``.
+
 What was not run
 ----------------
 
-The top's sign-off has not been run on tile views that carry the checks on
-``scan_en``, so whether ``scan_en`` meets setup and hold into every tile at
-sign-off is not known.
-The top's detailed route from the guarded global route had not ended when
-this record was last changed, so no routed top of the current flow exists,
-``make signoff`` from a clean checkout has not been seen to reach the top's
-GDS, and the delivered top database has not been rebuilt by ``make``.
-The top's hand-off models have not been written from a final database,
-and the
-measurement verdict has been seen to fail only on the small databases of
-its tests.
+No whole sign-off run of the top was made on the routed ECO of the guarded
+route, so the top has no verdict on it, and its rows of
+``runs/signoff.csv`` still come from the earlier build's third round.
+``make signoff`` has not been run on a checkout with that database, and
+has not been seen to fail on a failing script after a full top build.
+The measurement verdict has been seen to fail only on the small databases
+of its tests.

@@ -30,82 +30,51 @@ A second build from an empty build folder, on a new machine and commit
 1bc2f11, gave the tile's sign-off the same figures with 28 checks passed
 (record sign-off method, section Second build from an empty build folder).
 
-The top's final database is the routed ECO's third round (commit 7c5f7f2)
-on trial M20, which ran the committed flow of commit a2d6f62 from the
-floorplan: the first top whose global route left no overflow (record
-sch_top routability).
-The round gives two counter macros, whose clock pins trial M20's tree
-script had put on the configuration unit's gated clock, clock buffers of
-their own on `clk_core`'s tree (record sch_top routed ECO, section Counter
-macro clocks), adds 423 hold buffers and 60 repeaters under the global
-route stage's layer settings, and routes its last violation again on
-wider guides before the threshold-voltage swaps.
-The top's whole sign-off run on that database with `--record` ends
-SIGNOFF OPEN with 25 checks passed, among them routing, LVS, equivalence,
-the gate-level bench, power (218.3 mW on the workload), levels and DRC on
-the windows that the deck judged.
-It is open on slack (hold -0.04 ps at FF in shift at one tile scan input,
-setup met at +4.9 ps), data slew (0.372 ns on the 4 loads of one net),
-clocks (100.8 ps slew at TT, one port register 105.6 ps from the mean) and
-IR (2.80% on VDD and 3.11% on VSS against 2.0%).
-The top's rows of `runs/signoff.csv` come from that run.
-That run read tile views written with `scan_en` held constant, which carry
-no check on it, so `scan_en` into the tiles was timed in neither of the
-top's modes.
-The tile's views now carry those checks, and the top's sign-off has not
-been run on them.
-On the clock-tree database of a later top build, with placement
-parasitics, `scan_en` has +95.4 ps of hold at FF and over 5 ns of setup at
-SS into the tiles, an estimate and not a sign-off figure (record sign-off
-method).
-`make sim-final` passes all five runs on the final netlists of both
-levels, and flat timing meets setup (+3.5 ps) and misses hold by 4.2 ps at
-two scan inputs of `u_tile5` (record sch_top routed ECO, section Whole
-sign-off run of the third round).
-
-Since the third build the top's flow changed in these places, each with
-its record: the clock is distributed by a trunk built from the floorplan
-(sch_top clock trunk); the global route keeps M7's full capacity over the
-tiles, anchors the grant history at the trunk's west end and takes twenty
-extra iterations, and the detailed route starts only from a global route
-without overflow (sch_top routability); the scan chains are ordered by
-clock leaf before hold repair (sch_top routability); the grid at the
-counter macros was changed (sch_top static IR drop at the counter macros);
-and the routed ECO stage repairs hold and data slew with an incremental
-route ahead of the threshold-voltage swaps (sch_top routed ECO).
-The tile's tree is gated at its leaves (sch_tile clock tree).
-
-In the same `make signoff` from an empty build folder the top's global
-route left overflow in 2 gcells, so the flow stopped before the detailed
-route, the top's sign-off did not run, and `make signoff` failed on the
-project's scripts, which found no final top database.
-The global route now allows 40 extra iterations and routes the whole
-design again after electrical repair (commit 2185e8d).
-On the same clock-tree database it leaves no overflow, with setup
-estimated at -20.7 ps against -111.9 ps, and the detailed route runs from
-it (record sign-off method, section Extra iterations of the top's global
-route).
-The second build from an empty build folder repeated that global route to
-the last figure, and its detailed route was stopped before its first pass
-ended, since at the same thread count it repeats the earlier one, which
-had left 102 violations after 16 passes.
-Two groups of those violations lay where the router stacked M6 to M7
-transitions in the slivers of gcells that straddle a tile edge, and the
-global route now closes those slivers to the router for the layers that
-cross each edge without pins (commit cd77194).
-On the same clock-tree database that takes the transitions in the slivers
-from 570 to 23 and leaves no overflow, with setup estimated at -34.8 ps and
-hold at +1.4 ps (record sign-off method, section Guard bands at the tiles'
-edges).
-The detailed route from it, run in a scratch folder, had left 92
-violations after 13 passes, against 117 without the bands, when this README
-was last changed.
-After its sixth pass none lay at the west column's west edge, and the
-candidate buses over the tiles had 58 of the 128 left.
-So the delivered top database has not been rebuilt by `make`, and the
-top's sign-off on the tile's new views has not run.
-The table below gives the figures of the third build (commit 0d9c705,
-record sch_top third build) where no later run replaced them.
+The top's final database was built by `make top-final` on commit fc4bf0b,
+from the clock-tree database of that second build.
+Its global route, with guard bands that close the slivers of gcells at the
+tiles' edges (commit cd77194), left no overflow; the detailed route left 8
+violations after 54 passes; and the routed ECO (74 hold buffers, 85 data
+repeaters, a pass over its 10 last violations on wider guides, then
+threshold-voltage swaps) left none (record sign-off method, sections Guard
+bands at the tiles' edges and Routed ECO of the guarded route).
+The top's sign-off checks were run on that database in two partial runs,
+and no whole run has been made on it, so the top has no verdict on it
+(record sign-off method, section The top's sign-off on the routed
+database).
+In those runs routing, LVS, equivalence, the gate-level bench, power
+(218.5 mW on the workload), slack and data slew pass: setup is met by
++5.7 ps at SS and hold by +3.3 ps at FF.
+The tiles are timed through views that carry their checks on `scan_en`,
+and in the shift mode `scan_en` meets setup by 4.9 ns at SS and hold by
+330.5 ps at FF at every tile.
+The runs are open on clocks (101.8 ps slew at TT, one port register
+88.2 ps from the mean at SS) and IR (2.85% on VDD and 3.83% on VSS against
+2.0%).
+DRC passes on the 385 of 1,922 windows that the deck judged, and levels
+passes.
+The function checks (lock, design, bench, coverage and mutants) were not
+part of those runs; `.ci/run` runs them on the sources.
+Flat timing on the final netlists and SPEF of both levels meets setup
+(+3.5 ps) and misses hold at FF by 6.4 ps in func and 7.0 ps in shift on
+three input paths, since it counts the tiles' registers in the mean clock
+arrival from which the port budgets count, 11.5 ps earlier than the top's
+sign-off does.
+`make -k signoff-scripts` on the final databases fails on that flat timing
+verdict, as it is meant to.
+In the same run `make sim-final` passed all five runs on the final
+netlists (four-state, BIST with a stuck bit in each of the ten macros,
+three clearing runs, scan shift through the top's 36 chains and the tile's
+four), `make measure-final` passed (16.35% of the top's 48,482 cells SLVT,
+pair channels of 11.880 um), and `make latency` passed.
+`make signoff` has not been run on a checkout with this database, and it
+has not been seen to fail on a failing script after a full top build.
+The top's rows of `runs/signoff.csv` still come from the whole run on the
+earlier build's third routed ECO round (commit 7c5f7f2), which ended
+SIGNOFF OPEN with 25 checks passed.
+The table below gives the figures of the routed ECO of the guarded route
+where they were measured, and those of earlier builds elsewhere, each with
+its run.
 
 The specification's limit on static IR drop is 3% per rail at 1.25 times
 peak power.
@@ -114,7 +83,8 @@ workload, where the same limit is 2.4%, shared as 2.0% for the top and 0.4%
 for the tile.
 IR maps of both levels and rails at 1.25 times peak power are in `runs/`,
 the top's drawn from the node voltages of its whole sign-off run on the
-routed ECO's third round, the tile's from its final database's.
+earlier build's third routed ECO round, the tile's from its final
+database's.
 `make handoff` builds the hand-off views of both levels from their final
 databases.
 What is open is listed in `signoff/pending` and in the table below; each
@@ -133,11 +103,11 @@ commits.
 | Arrival notice to the weight bus | 40 cycles | 6 to 37 cycles over 512 arrivals | `make latency` |
 | Candidate to the grant port | 4 cycles | 4 cycles over 214 commits | `make latency` |
 | Tile utilisation at RTL freeze | 58% | 58.3% with the scan netlist, 58.7% placed | floorplan check, tile placement |
-| Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final; record: sch_top routing over the tiles |
-| SLVT share | at most 35% of cells | tile 8.4% placed, 12.1% final after the routed ECO's swaps; top 12.7% placed, 16.5% final after the routed ECO's third round | tile placement; the tile's routed ECO log; make measure-final on the top's final database, commit 7c5f7f2 |
-| Static IR drop, top's share | 2.0% at the workload's power (2.5% at 1.25 times peak power) | 2.80% VDD at `u_ram5` and 3.11% VSS at `u_ram4` at the workload's 218.3 mW on the final database, which has the changed grid at the counter macros; 3.50% and 3.89% at 1.25 times, where the grid-only run of that grid gave 3.44% and 3.82% (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO; record: sch_top static IR drop at the counter macros |
+| Channels between tiles | at most 12 um | 11.880 um pair channels, 4.302 to 4.350 um column gaps, measured on the final database | make measure-final on the routed ECO of the guarded route, commit fc4bf0b; record: sch_top routing over the tiles |
+| SLVT share | at most 35% of cells | tile 8.4% placed, 12.1% final after the routed ECO's swaps; top 12.7% placed, 16.35% of 48,482 cells final after the routed ECO of the guarded route | tile placement; the tile's routed ECO log; make measure-final on the top's final database, commit fc4bf0b |
+| Static IR drop, top's share | 2.0% at the workload's power (2.5% at 1.25 times peak power) | 2.85% VDD and 3.83% VSS at the workload's 218.5 mW, both at delay buffers of the global route's clock balance at the west edge; 3.56% and 4.79% at 1.25 times (open) | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
 | Static IR drop, tile's share | 0.4% at the workload's power (0.5% at 1.25 times) | 0.17% VDD and 0.18% VSS at 13.9 mW on the final database, 0.21% and 0.23% at 1.25 times | record: sch_tile final database, build from a clean checkout |
-| Static IR drop, both levels | 3% at 1.25 times peak power | 3.71% VDD and 4.12% VSS, the top's worst drops scaled to 1.25 times plus the tile's at 1.25 times (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO; record: sch_tile final database |
+| Static IR drop, both levels | 3% at 1.25 times peak power | 3.77% VDD and 5.02% VSS, the top's worst drops scaled to 1.25 times plus the tile's at 1.25 times (open) | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record: sch_tile final database |
 | Tile setup at SS, placed | WNS no worse than -50 ps | +24.7 ps; -57.4 ps after global-route repair | record: sch_tile from the clock tree to routing |
 | Top setup at SS, placed | WNS no worse than -50 ps | -8.6 ps | record: sch_top placement at the slow corner |
 | Top global route | no overflow | none from the clock-tree database of the build from an empty folder with guard bands at the tiles' edges (commit cd77194), setup -34.8 ps and hold +1.4 ps estimated; none without them (commit 2185e8d), -20.7 ps and -7.7 ps; 2 gcells on the flow of commit 711139b; none in trial M20, from which the delivered database was built | record: sign-off method, sections Guard bands at the tiles' edges and Extra iterations of the top's global route; record: sch_top routability |
@@ -146,14 +116,14 @@ commits.
 | Tile port register clock skew | 50 ps from the mean | met on the leaf-gated tree; 85.1 ps at SS in the last whole build | record: sch_tile clock tree, routed and signed off |
 | Tile area at RTL freeze | 58% utilisation | 185.922 by 53.19 um, 9,889.19 um2 die, 66.3% with the final netlist | plan, RTL freeze; record: sch_tile final database |
 | Top outline | notched rectangle | 610.2 by 305.1 um, 139,629.02 um2 die | plan, RTL freeze |
-| Top routing and GDS | routed, no DRC | no router violation and no LVS short after the pass over the round's last violation; DRC clean on the 385 of 1,922 windows that the deck judged | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
+| Top routing and GDS | routed, no DRC | no router violation after the pass over the round's last violations, LVS pass; DRC clean on the 385 of 1,922 windows that the deck judged | partial sign-off runs on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
 | Top timing after the clock tree | hold met | setup -57.8 ps on 3 endpoints, hold +3.3 ps against its 15 ps margin after 17,127 hold buffers, placement parasitics | record: sch_top third build |
 | Top clock latency at SS | no target; registers balanced to the tiles' flops | 532.5 to 550.2 ps for the middle 80% of registers on the tile's leaf-gated views, 664.9 to 683.3 ps on the last build's, with the trunk built from the floorplan; 10,928 to 11,399 hold buffers, and 6,126 to 6,385 with the chains ordered by clock leaf; 1,145 to 1,163 ps and 17,127 hold buffers before | record: sch_top clock trunk, trials B and E; record: sch_top routability, trials L2 and M |
-| Top timing, routed and extracted | sign-off slack | setup +4.9 ps at SS; hold +0.5 ps at FF in func and -0.04 ps in shift on 1 endpoint, `scan_in[16]` into `u_tile4/scan_in[0]` (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
-| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 100.8 ps clock slew at TT on 110 pins, one port register 105.6 ps from the mean at SS (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
-| Top data slew | 320 ps | 0.372 ns at SS on the 4 loads of `_25286_` (open) | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
-| Top power on the workload | none stated | 218.3 mW at full uniform load, the eight tiles counted at 13.14 mW each | top's whole sign-off run on the routed ECO's third round, commit 7c5f7f2; record sch_top routed ECO |
-| Flat timing, both modes | sign-off slack | setup +3.5 ps at SS; hold -3.7 ps at FF in func and -4.2 ps in shift on 2 endpoints, `scan_in[22]` and `scan_in[21]` into `u_tile5`, on the final netlists and SPEF of both levels (open) | `make flat-timing` on the same databases; record sch_top routed ECO |
+| Top timing, routed and extracted | sign-off slack | setup +5.7 ps at SS; hold +3.9 ps at FF in func and +3.3 ps in shift; `scan_en` into the tiles +4.9 ns setup at SS and +330.5 ps hold at FF in shift | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
+| Top clocks | 60 ps clock slew, ports 50 ps from the mean | 101.8 ps clock slew at TT on 129 pins, one port register 88.2 ps from the mean at SS (open) | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
+| Top data slew | 320 ps | met, worst 0.314 ns at SS | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
+| Top power on the workload | none stated | 218.5 mW at full uniform load, the eight tiles counted at 13.14 mW each | partial sign-off run on the routed ECO of the guarded route, commit fc4bf0b; record sign-off method |
+| Flat timing, both modes | sign-off slack | setup +3.5 ps at SS; hold -6.4 ps at FF in func and -7.0 ps in shift on 3 input paths from `arr_strobe` and `scan_in[35]`, on the final netlists and SPEF of both levels (open) | `make signoff-scripts` on the same databases, commit fc4bf0b; record sign-off method |
 | Synthesised cells | tile 48,000, top 36,000 planned (1.5 times allowed) | tile 40,465, top's own 32,827 | synthesis |
 | Bench coverage | 90% of lines and branches | 99.2% and 98.6% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 with the failing-cell bench, 26 of 30 with the design's bench alone; 19 of 20 in control | sign-off mutants, with the clearing bench |
